@@ -1,0 +1,522 @@
+==========================================
+Kurume-SWE shear-wave tracking engine
+==========================================
+
+Kurume-SWE tracks a shear wave through an ensemble of 64 ultrasound frames
+and reports shear speed, Young's modulus and a correlation quality for each
+of 600 positions. It is built in ASAP7 at 1.125 GHz as two levels. The
+hardened partition ``swe_slice`` is placed eight times (``u_slice0`` to
+``u_slice7``) under the block top ``swe_top``. A slice turns five lines of IQ
+data into a displacement ensemble, then into arrival delays between adjacent
+lines. The top distributes the IQ stream, fits speed across eight lateral
+positions and drives the result stream.
+
+Ports, registers and the outcome of colliding requests are given in the
+interface description (``doc/interface.rst``). This document gives the
+function, bit for bit, and the derivation of sizes and budgets. The Python
+reference model ``model/swe_model.py`` follows it exactly.
+
+1 Parameters
+============
+
+The table lists the fixed sizes. ``LAG_MACS`` is set in ``swe_pkg`` and is
+never overridden at an instance, because the slice is hardened.
+
+============  ========  ===============================================
+Name          Value     Meaning
+============  ========  ===============================================
+LAG_MACS      8         lag multiply-accumulators in a slice (4 to 10)
+FRAMES        64        frames in an ensemble
+LINES         32        lines in the region, four a slice
+DEPTHS        96        IQ samples on a line
+BINS          24        axial bins on a line
+LAGS          16        lags, from -8 to +7
+WINDOWS       25        regression windows on a bin
+============  ========  ===============================================
+
+2 Data formats
+==============
+
+2.1 IQ samples and the input stream
+-----------------------------------
+
+An IQ sample is 16-bit I and 16-bit Q, both two's complement. A beat of the
+256-bit stream carries eight samples, one for each slice. Lane k is
+``iq_data[32k+31:32k]``, with I in the upper half and Q in the lower half.
+
+Within a frame the beats come in a fixed order. For line offset j from 0 to
+3, and for depth d from 0 to 95, lane k carries line 4k+j at depth d. The
+beat number within the frame is 96j + d. A frame is 384 beats and an
+ensemble of 64 frames is 24,576 beats. ``iq_first`` is high on beat 0 of
+frame 0 only.
+
+Slice k also needs line 4k+4, the first line of slice k+1, which lane k+1
+carries during the beats with j = 0. The top copies that lane to slice k as
+``iq_nbr_data``, and slice 7 receives zeros there.
+
+2.2 Fixed-point conventions
+---------------------------
+
+All arithmetic is on two's-complement integers. ``x >>> n`` is an arithmetic
+shift right, which rounds toward minus infinity. ``floor(a / b)`` is the
+mathematical floor for b > 0. ``sat(v, lo, hi)`` clamps v into [lo, hi].
+
+3 Slice processing
+==================
+
+3.1 Frame schedule
+------------------
+
+A slice processes one sample a cycle. A beat with j = 0 holds two samples
+for it (line 0 from its own lane and line 4 from the neighbour lane), so it
+takes two cycles. The top never sends a beat in the cycle after a j = 0 beat
+(section 4.1). The processing order within a frame is the slot order:
+
+==============  ===================  ============================
+Slot s          Line                 Depth
+==============  ===================  ============================
+0 to 191        0 if s even, 4 odd   s >> 1
+192 to 479      1 + (s - 192) / 96   (s - 192) mod 96
+==============  ===================  ============================
+
+A frame is therefore 480 slots and, at full input rate, 480 cycles. Slice
+line 0 to 3 are region lines 4k to 4k+3, and slice line 4 is region line
+4k+4.
+
+3.2 Lag-one products
+--------------------
+
+For frame f and slot s, let x be the current sample and y the sample of the
+same slot in frame f-1. The lag-one product is x times the conjugate of y:
+
+    P_I = x_I * y_I + x_Q * y_Q
+    P_Q = x_Q * y_I - x_I * y_Q
+
+Each product is a 16 by 16 signed product, and each sum fits 33 bits. In
+frame 0 both are forced to zero, because the frame has no predecessor.
+
+The previous frame is held in the 256x64 macro as two samples a word, 240
+words for 480 slots. Slot s lives in word s >> 1. The word is read when its
+even slot arrives and written with both new samples when the odd slot
+arrives, so the macro takes one access a cycle at most.
+
+3.3 Axial kernel
+----------------
+
+Bin b (0 to 23) of a line sums the lag-one products of depths 4b-2 to
+4b+5, clipped to 0 to 95. Bins 0 and 23 therefore have six depths and the
+others eight. Each depth falls in one or two bins. The sums R_I and R_Q of a
+bin fit 36 bits.
+
+The pixel number is p = 24 * line + b, for slice lines 0 to 4, which is 120
+pixels. A bin is complete once its last depth has arrived. While lines 0 and
+4 are interleaved, two bins complete in consecutive cycles and then none for
+seven cycles, so the stages that follow take one bin a cycle.
+
+3.4 Normalization and CORDIC
+----------------------------
+
+The bin sum is first brought into 16 bits by a shared exponent. Let L(v) be
+the least width w for which -2^(w-1) <= v < 2^(w-1). Then
+
+    e  = max(0, max(L(R_I), L(R_Q)) - 16)          (0 to 20, 5 bits)
+    X0 = R_I >>> e
+    Y0 = R_Q >>> e
+
+A vectoring CORDIC of 16 iterations gives the phase of (X0, Y0). It works on
+20-bit x and y with two guard bits and a 22-bit angle z in units of
+pi / 2^19:
+
+    x = X0 * 4,  y = Y0 * 4,  z = 0
+    if X0 < 0:  x = -x,  y = -y,  z = (Y0 >= 0) ? +2^19 : -2^19
+    for i = 0 to 15:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+
+The right-hand sides use the values from before the iteration. A[i] is
+round(atan(2^-i) / pi * 2^19):
+
+======  ========  ======  ========  ======  ========  ======  ========
+i       A[i]      i       A[i]      i       A[i]      i       A[i]
+======  ========  ======  ========  ======  ========  ======  ========
+0       131072    4       10417     8       652       12      41
+1       77376     5       5213      9       326       13      20
+2       40884     6       2607      10      163       14      10
+3       20753     7       1304      11      81        15      5
+======  ========  ======  ========  ======  ========  ======  ========
+
+The displacement is the rounded angle, clamped so that the code 0x8000 is
+never produced:
+
+    phase = sat((z + 8) >>> 4, -32767, +32767)
+
+Its full scale of +-32768 is +-pi. A zero input (X0 = 0 and Y0 = 0) gives
+phase 0, because the iterations would otherwise leave the sum of the table
+(about 1.74 rad) in z. The final x, shifted right by 2, is the magnitude
+(17 bits, with the CORDIC gain of 1.647), and e is its exponent. Both travel
+with the phase to the ensemble writer for the change order (section 10).
+
+The CORDIC takes one input a cycle.
+
+3.5 Ensemble memory
+-------------------
+
+Four 256x128 macros hold the displacement ensemble, eight frames of one
+pixel a word, 16 bits a frame. Frame f of pixel p is held as follows:
+
+=========  ===================================
+Field      Value
+=========  ===================================
+macro      f >> 4
+address    2p + ((f >> 3) & 1)
+bits       16 * (f & 7) + 15 to 16 * (f & 7)
+=========  ===================================
+
+The macros have no write mask. The first frame of a word (f & 7 = 0) writes
+the whole word, with zeros in the other seven fields. Frames 1 to 7 of a
+word read it, merge the new field and write it back. Frame 0 is stored as
+displacement 0 whatever the CORDIC gives. Consecutive displacements belong
+to different pixels, so a merge never meets an earlier write to the same
+word still in flight. The writer queues displacements in at least two
+entries, because each merge takes two macro cycles and the bins complete in
+bursts.
+
+3.6 Ensemble read and rounding
+------------------------------
+
+In the correlation phase the four macros are read at one address, 512 bits
+and 32 frames at once. A series is the 64 frames of one pixel and takes the
+two reads at 2p and 2p+1. Every displacement v is rounded to 12 bits:
+
+    r(v) = -2048                              if v = -32768 (0x8000)
+    r(v) = sat((v + 8) >>> 4, -2047, +2047)   otherwise
+
+so that -2048 stands only for the invalid code of the change order. The
+read address reaches the lag multipliers as an operand within four cycles.
+
+3.7 Lag correlator
+------------------
+
+The correlator works bin by bin, from bin 0 to bin 23. For bin b it takes
+the four pairs n = 0 to 3 in order, each pair being series A of pixel
+24n + b and series B of pixel 24(n+1) + b. Series B of one pair is series A
+of the next, so a bin needs five series loads. The next series is loaded
+while the current pair is correlated.
+
+For each lag tau from -8 to +7 the correlator forms
+
+    S[tau] = sum over f = 0..63 of A[f] * B[f + tau]
+
+where B outside frames 0 to 63 counts as zero. A product of two 12-bit
+values fits 24 bits, and a sum of 64 fits 30 bits. The series energies are
+
+    EA = sum of A[f]^2,  EB = sum of B[f]^2     (29 bits, unsigned)
+
+The lags are taken LAG_MACS at a time. Pass m of a pair computes the lags
+-8 + m * LAG_MACS onward, one frame a cycle for 64 cycles, with MAC i
+accumulating A[f] * B[f + tau_i]. A pair takes ceil(16 / LAG_MACS) passes;
+lags past +7 in the last pass are computed and discarded. Each accumulator
+closes its loop in one cycle, with the product registered ahead of it.
+
+3.8 Peak, interpolation and quality
+-----------------------------------
+
+Let k be the lag index (0 to 15, tau = k - 8) of the largest S. Among equal
+largest sums the lowest k is taken. The fraction comes from a parabola
+through S[k-1], S[k] and S[k+1]:
+
+    num  = S[k+1] - S[k-1]
+    den  = 2 * S[k] - S[k-1] - S[k+1]
+    frac = 0                                            if k = 0, k = 15 or den = 0
+    frac = sign(num) * min(128, floor((|num| * 128 + (den >> 1)) / den))   otherwise
+
+The delay, in units of 1/256 frame, and the quality are
+
+    delay   = 256 * (k - 8) + frac
+    quality = min(255, floor(512 * S[k] / (EA + EB)))   if S[k] > 0
+    quality = 0                                           otherwise
+
+When EA = 0 or EB = 0 the delay and the quality are both 0. This covers
+lines with no signal, such as slice 7's neighbour line and, in the changed
+revision, pixels whose samples are all invalid. 2S / (EA + EB) is the
+correlation normalized by the mean energy of the two series, which never
+exceeds 1.
+
+A positive delay means that the wave reaches line n+1 after line n.
+
+3.9 Delay stream
+----------------
+
+A slice sends one 24-bit delay word ``{quality[7:0], delay[15:0]}`` for each
+pair, 96 for an ensemble, in the order bin 0 pair 0, bin 0 pair 1, and so on
+to bin 23 pair 3. ``dly_last`` marks the last. The handshake is given in the
+interface description: ``dly_ready`` is a permission, and every delay is
+received exactly once.
+
+When the slice's delay queue is full, the correlator waits before it starts
+the next pair.
+
+3.10 Phases
+-----------
+
+A slice is idle, loading or correlating. An accepted beat with ``iq_first``
+starts loading at frame 0. After the last displacement write of frame 63 the
+slice correlates, and after handing the last delay to its queue it is idle
+again. A beat with ``iq_first`` during loading restarts the ensemble at frame
+0, and the slice's restart count is incremented. Beats without ``iq_first``
+while idle are ignored. The top never sends beats while a slice correlates.
+
+4 Top processing
+================
+
+4.1 IQ scheduling
+-----------------
+
+The top accepts a beat when ``iq_valid`` and ``iq_ready`` are both high. It
+keeps its own beat count and lowers ``iq_ready`` in the cycle after each
+accepted beat with j = 0, so that each slice has two cycles for it.
+
+====================================  ============================================
+State                                 ``iq_ready``
+====================================  ============================================
+core logic in reset                   0
+waiting for a start                   1; beats without ``iq_first`` are dropped
+loading                               1, except the cycle after a j = 0 beat
+24,576 beats taken                    0 until ``dly_last`` from all eight slices
+====================================  ============================================
+
+A beat with ``iq_first`` restarts the count at beat 0 whenever it is taken.
+With the source always valid, an ensemble is taken in 30,720 cycles.
+
+4.2 Delay collection
+--------------------
+
+Delays travel west on one register chain in the north strip, tagged with
+the slice that sent them. For bin b, delay i (0 to 31) is pair i mod 4 of
+slice i / 4. It is the delay from region line i to line i+1. Delay 31 pairs
+slice 7's last line with zeros and is dropped.
+
+4.3 Regression
+--------------
+
+For each bin the arrival times are summed along the lines, in 1/256 frame:
+
+    t[0] = 0,   t[i+1] = t[i] + delay[i]   for i = 0 to 30
+
+Window j (0 to 24) spans lines j to j+7 and its weighted sum is
+
+    N_j = sum over x = 0..7 of (2x - 7) * t[j + x]
+
+The slope is N_j / (84 * 256) frames a line (the weights 2x - 7 give
+twice the centred positions, whose sum of squares is 42).
+
+4.4 Speed, modulus and quality
+------------------------------
+
+The three scale registers K_SPEED, K_MOD and SLOPE_FLOOR (interface
+description) set the units. For each window:
+
+    if |N_j| <= SLOPE_FLOOR:
+        speed = 65535,  modulus = 65535,  quality = 0
+    else:
+        speed   = min(65535, floor(K_SPEED * 4096 / |N_j|))
+        modulus = min(65535, floor(K_MOD * speed * speed / 2^24))
+        quality = min of the quality bytes of delays j to j+6
+
+A flat arrival time means that no wave was tracked, so the floor gives
+saturated speed and zero quality rather than a division by a small number.
+The core takes the scale registers once at the start of each bin, so every
+result uses one complete set.
+
+With the reset values (K_SPEED 15750, K_MOD 503) a slope of one frame a
+line gives speed 3000 and modulus 269. With a line pitch of 0.3 mm and a
+frame period of 100 us these are mm/s and 0.1 kPa at a density of 1 g/cm3.
+
+4.5 Result stream
+-----------------
+
+A result is ``{quality[7:0], modulus[15:0], speed[15:0]}``. An ensemble gives
+600, in the order bin 0 window 0 to 24, then bin 1, and so on. ``res_last``
+marks the last. The stream is valid/ready. When ``res_ready`` is held low the
+results wait in the output queue, the regression stops, the delay chain
+fills and the slices' correlators wait. Nothing is lost.
+
+5 Register ring
+===============
+
+5.1 Packets
+-----------
+
+The ring runs on ``ring_clk`` through the top and the eight slices and back
+to the top. A packet is two words on consecutive cycles with
+``ring_in_valid`` high: a header and a data word. Packets may follow each
+other with no gap. The header holds:
+
+=======  ========  ==========================================================
+Bits     Field     Meaning
+=======  ========  ==========================================================
+15       write     1 write, 0 read
+14       done      set by the target node
+13       error     set by the target for an unknown or read-only address
+12:9     node      0 the top, 1 to 8 slices 0 to 7
+8:0      address   register address within the node
+=======  ========  ==========================================================
+
+Each node holds a word for one cycle. A node that receives a header with
+done = 0 and node = 0 is the target. It performs the access and sets done,
+and for a read it replaces the data word with the register value. Any other
+node with done = 0 decrements the node field. The packet leaves on
+``ring_out`` with done = 0 if no node matched.
+
+5.2 Crossing to the core
+------------------------
+
+The scale registers are held in the ring domain. The core keeps a copy of
+the whole set, which it takes when its own reset ends and after every write.
+A ring reset restores the reset values and sends them to the core once.
+Status counters cross back the same way and are at most eight ring cycles
+old when read. The result therefore never depends on how many ring writes
+came before a reset of either domain.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+=========  =========  ===============================  ============
+Clock      Port       func                             shift
+=========  =========  ===============================  ============
+core_clk   core_clk   888 ps (1.125 GHz)               5 ns
+ring_clk   ring_clk   8 ns, asynchronous to core_clk   5 ns
+=========  =========  ===============================  ============
+
+Both modes use a setup uncertainty of 27 ps and a hold uncertainty of 8 ps.
+``scan_en`` and ``scan_mode`` are 1 in ``shift`` and 0 in ``func``.
+
+6.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+asserted at once by its synchronizer at the top and released two edges after
+the pin rises. A pipeline of equal depth then takes it to every slice and to
+the top's own logic, so that all of one domain leaves reset on one edge. In
+``scan_mode`` the pins bypass the synchronizers. Every other flip-flop has a
+synchronous reset or none, because the kit's scan flip-flop has none.
+
+Counting as edge 1 the first rising edge of the domain's clock that finds
+its pin high:
+
+================  ==================  ====================================
+Reset             Minimum length      First transfer after release
+================  ==================  ====================================
+core_rst_n        16 core_clk cycles  a beat can be taken at edge 8
+ring_rst_n        8 ring_clk cycles   a ring word is taken at edge 6
+================  ==================  ====================================
+
+``iq_ready`` falls in the cycle in which ``core_rst_n`` falls, and
+``res_valid`` is low while the core is in reset. Ring words that arrive
+during a ring reset are dropped. Clock gates are held open while their
+domain is in reset, so that gated registers see the reset.
+
+A reset of one domain leaves the other running:
+
+* A core reset abandons the ensemble and any results in flight. The ring
+  keeps its registers, and the core takes the whole set again when it
+  leaves reset.
+* A ring reset drops any packet in the ring and restores the scale
+  registers, which the core then takes. Processing goes on, and results
+  after the transfer use the reset values.
+
+7 Scan and clock gating
+=======================
+
+Scan uses the kit's mux-D scan flip-flop, which has only an inverted output,
+so data inverts along a chain. Chains never mix clock domains. A slice has
+four ``core_clk`` chains (``scan_in[3:0]``) and one ``ring_clk`` chain
+(``scan_in[4]``). At the top, chain c (0 to 3) runs through chain c of
+slices 0 to 3 and chain c + 4 through chain c of slices 4 to 7. Chain 8
+holds the top's own ``core_clk`` flip-flops, and chain 9 the ring-domain
+flip-flops of the top and of every slice. The reset synchronizers are left
+out of the chains.
+
+Clock gates are the kit's ICG cells behind ``clock_gate``, with the test
+enable on ``scan_en``. The front-end gate opens on a beat with ``iq_first``
+and closes after the last displacement write of frame 63. The correlator's
+gate is open while the slice correlates. The top's regression is gated
+while idle. Port registers and the sequencers are never gated, so a start
+beat is always seen.
+
+8 Floorplan and budgets
+=======================
+
+8.1 Outline
+-----------
+
+The slice outline follows from its utilization of 52 % (standard cells with
+taps, buffers and clock tree, over the core less the macros). The first
+estimate is:
+
+====================  ===========================================
+Item                  Estimate
+====================  ===========================================
+standard cells        26,000 cells, about 3,600 um2
+macros                702 + 4 x 1,404 = 6,320 um2
+core                  6,320 + 3,600 / 0.52 = 13,240 um2
+outline               about 77 x 172 um
+row of slices         8 x 77 + 7 x 8 = 672 um
+block                 about 705 x 185 um (3.8 to 1)
+====================  ===========================================
+
+8.2 Slice floorplan
+-------------------
+
+Ensemble macros 0 (lower) and 1 (upper) stand against the west edge with
+their pins facing east, macro 0 in R180 and macro 1 in MY. Macros 3 (lower)
+and 2 (upper) stand against the east edge with their pins facing west,
+macro 3 in MX and macro 2 in R0. A macro's read pins take the lower 37 um of
+its pin edge in R0, so these orientations bring all four read banks to the
+middle of the slice's height. The 44 um column between them holds the
+logic. The previous-frame macro stands at the south end of that column with
+its pins facing east. The front end fills the rows around and above it, and
+the series registers, MACs and peak unit lie at mid-height and above.
+
+8.3 Timing budgets
+------------------
+
+Setup at the slow corner is judged with 5 % OCV, 27 ps of uncertainty and
+the macros' 10 % derate.
+
+========================================  ==========================================
+Path                                      Budget
+========================================  ==========================================
+macro clock to output                     218 ps, 240 ps derated, then 60 ps of wire
+IQ input pin to lane register             888 - 400 - 27 = 461 ps
+result register to output pin             888 - 355 - 27 = 506 ps
+port registers' clock arrival             within 44 ps of the mean
+macro input hold (typical view only)      63 ps with derate and uncertainty
+clock slew at flip-flops (typical)        60 ps
+========================================  ==========================================
+
+9 Throughput
+============
+
+Loading takes 64 x 480 = 30,720 cycles. Correlation takes 24 bins x 4 pairs
+x ceil(16 / LAG_MACS) passes x 64 cycles, which is 12,288 with 8 MACs. With
+up to about 490 cycles for the pipeline fills, the series loads at each bin
+and the delay chain, an ensemble repeats every 43,500 cycles or fewer. The
+workload run prints ``FIGURE push_cycles N``, the cycles between the first
+beats of consecutive ensembles with the source always valid and the sink
+always ready.
+
+10 Change order provisions
+==========================
+
+The base revision is laid out so that the change order needs about 80 gates
+and four flip-flops a slice. The CORDIC carries the magnitude and exponent
+to the ensemble writer, and those registers are kept through synthesis. The
+write data passes one multiplexer, where the invalid code 0x8000 will be
+selected. The 12-bit rounding keeps -2048 for that code alone. Each MAC's
+first product register and each energy register has a synchronous clear of
+one gate, so that the change can leave out an invalid sample in the cycle
+its operands enter.
