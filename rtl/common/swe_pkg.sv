@@ -46,7 +46,7 @@ package swe_pkg;
   // Register ring
   localparam int RING_W     = 16;
   localparam int NODE_W     = 4;
-  localparam int REG_ADDR_W = 10;
+  localparam int REG_ADDR_W = 9;
 
   // Scan chains of one slice: four core chains, then the ring chain
   localparam int SLICE_CHAINS = 5;

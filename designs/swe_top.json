@@ -1,0 +1,82 @@
+{
+  "top": "swe_top",
+  "files": [
+    "rtl/common/swe_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "swe_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=edge",
+      "+test=restart",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=ring_regs",
+      "+test=config_crossing",
+      "+test=reset_in_transfer"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/swe_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/swe_top/config.mk",
+    "sdc": [
+      "constraints/swe_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_push_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# swe_top.toml : sign-off of the block top
+# -----------------------------------------------------------------------------
+
+include  = "signoff/swe_top.limits.toml"
+design   = "designs/swe_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/swe_top/results/1_synth.v"
+odb   = "build/flow/swe_top/final.odb"
+gds   = "build/flow/swe_top/final.gds"
+
+# Macros with the project's own models
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/swe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/swe_top_shift.sdc"]
