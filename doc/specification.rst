@@ -87,7 +87,7 @@ line 0 to 3 are region lines 4k to 4k+3, and slice line 4 is region line
 --------------------
 
 For frame f and slot s, let x be the current sample and y the sample of the
-same slot in frame f-1. The lag-one product is x times the conjugate of y:
+same slot in frame f-1. The lag-one product is x times the conjugate of y::
 
     P_I = x_I * y_I + x_Q * y_Q
     P_Q = x_Q * y_I - x_I * y_Q
@@ -125,7 +125,7 @@ the least width w for which -2^(w-1) <= v < 2^(w-1). Then
 
 A vectoring CORDIC of 16 iterations gives the phase of (X0, Y0). It works on
 20-bit x and y with two guard bits and a 22-bit angle z in units of
-pi / 2^19:
+pi / 2^19::
 
     x = X0 * 4,  y = Y0 * 4,  z = 0
     if X0 < 0:  x = -x,  y = -y,  z = (Y0 >= 0) ? +2^19 : -2^19
@@ -146,7 +146,7 @@ i       A[i]      i       A[i]      i       A[i]      i       A[i]
 ======  ========  ======  ========  ======  ========  ======  ========
 
 The displacement is the rounded angle, clamped so that the code 0x8000 is
-never produced:
+never produced::
 
     phase = sat((z + 8) >>> 4, -32767, +32767)
 
@@ -186,7 +186,7 @@ bursts.
 
 In the correlation phase the four macros are read at one address, 512 bits
 and 32 frames at once. A series is the 64 frames of one pixel and takes the
-two reads at 2p and 2p+1. Every displacement v is rounded to 12 bits:
+two reads at 2p and 2p+1. Every displacement v is rounded to 12 bits::
 
     r(v) = -2048                              if v = -32768 (0x8000)
     r(v) = sat((v + 8) >>> 4, -2047, +2047)   otherwise
@@ -223,12 +223,12 @@ closes its loop in one cycle, with the product registered ahead of it.
 
 Let k be the lag index (0 to 15, tau = k - 8) of the largest S. Among equal
 largest sums the lowest k is taken. The fraction comes from a parabola
-through S[k-1], S[k] and S[k+1]:
+through S[k-1], S[k] and S[k+1]::
 
     num  = S[k+1] - S[k-1]
     den  = 2 * S[k] - S[k-1] - S[k+1]
     frac = 0                                            if k = 0, k = 15 or den = 0
-    frac = sign(num) * min(128, floor((|num| * 128 + (den >> 1)) / den))   otherwise
+    frac = sign(num) * min(128, floor((abs(num) * 128 + (den >> 1)) / den))   otherwise
 
 The delay, in units of 1/256 frame, and the quality are
 
@@ -266,6 +266,60 @@ again. A beat with ``iq_first`` during loading restarts the ensemble at frame
 0, and the slice's restart count is incremented. Beats without ``iq_first``
 while idle are ignored. The top never sends beats while a slice correlates.
 
+3.11 Slice structure
+--------------------
+
+The table lists the units of a slice in data-flow order with the clock of
+each. The front-end and correlator clocks are ``core_clk`` behind the clock
+gates ``u_fe_gate`` and ``u_be_gate``.
+
+===============  ======================================  ==============
+Unit             Function                                Clock
+===============  ======================================  ==============
+lane_in          IQ port registers, sample schedule      core_clk
+acor             lag-one products, previous frame        front end
+kernel           axial bin sums                          front end
+cordic           phase, magnitude and exponent           front end
+ens_wr           ensemble write and merge                front end
+ensemble macros  four 256x128 macros                     core_clk
+ens_rd           ensemble read, rounding, series         correlator
+lag_mac          lag multiply-accumulators               correlator
+peak             peak, fraction and quality              correlator
+dly_out          delay queue and delay port              core_clk
+seq              phases, gate enables, status counters   core_clk
+ring_node        ring node and slice registers           ring_clk
+===============  ======================================  ==============
+
+Both gates are integrated clock gates with their test enable on ``scan_en``.
+The front-end gate is enabled in the cycle of the registered start beat, so
+that the gated logic takes that beat, and from then on while the slice
+loads, up to and including the cycle in which the last displacement write
+of frame 63 is issued. The correlator gate is enabled from the cycle of the
+sequencer's start pulse up to and including the cycle in which the last
+delay enters the delay queue. Both enables are held at 1 while the slice's
+core reset is asserted, so that the gated registers are reset. The
+sequencer gives the single port of the ensemble macros to the front end
+while the slice loads and to the correlator while it correlates, and
+selects no macro while the slice is idle. A beat with ``iq_first`` in the
+cycle of the last displacement write restarts the load, and no correlation
+starts.
+
+The counters ENSEMBLES and RESTARTS are kept on ``core_clk`` and reach the
+ring node through a toggle request and acknowledge, each through a
+two-stage synchronizer. Whenever no request is pending, the core loads both
+counters into a holding register and toggles the request, so the holding
+register never changes while the ring node copies it. The ring node copies
+the word at the ring edge after the synchronized request changes, and that
+copy is the acknowledge. A transfer takes at most three ring cycles and the
+acknowledge three core cycles, one more of each when a synchronizer resolves
+late, so a status read returns a value at most seven and a half ring cycles
+old. The core reset leaves the crossing running, and the cleared counters
+reach the ring with the next transfer. The ring reset clears the copied
+counters and the ring side of the handshake. The first request after it is
+acknowledged without a copy, because its word may have been held through
+the reset, so the status reads 0 for at most eight ring cycles after a ring
+reset.
+
 4 Top processing
 ================
 
@@ -299,7 +353,7 @@ slice 7's last line with zeros and is dropped.
 4.3 Regression
 --------------
 
-For each bin the arrival times are summed along the lines, in 1/256 frame:
+For each bin the arrival times are summed along the lines, in 1/256 frame::
 
     t[0] = 0,   t[i+1] = t[i] + delay[i]   for i = 0 to 30
 
@@ -314,17 +368,21 @@ twice the centred positions, whose sum of squares is 42).
 ------------------------------
 
 The three scale registers K_SPEED, K_MOD and SLOPE_FLOOR (interface
-description) set the units. For each window:
+description) set the units. For each window::
 
-    if |N_j| <= SLOPE_FLOOR:
+    if abs(N_j) <= SLOPE_FLOOR:
         speed = 65535,  modulus = 65535,  quality = 0
     else:
-        speed   = min(65535, floor(K_SPEED * 4096 / |N_j|))
+        speed   = min(65535, floor(K_SPEED * 4096 / abs(N_j)))
         modulus = min(65535, floor(K_MOD * speed * speed / 2^24))
         quality = min of the quality bytes of delays j to j+6
 
 A flat arrival time means that no wave was tracked, so the floor gives
 saturated speed and zero quality rather than a division by a small number.
+In still tissue with noise the delays scatter and the slope seldom stays at
+the floor. Such windows are flagged by their low quality, because the
+correlation of noise is weak. The modulus is computed from the speed after
+its clamp.
 The core takes the scale registers once at the start of each bin, so every
 result uses one complete set.
 

@@ -1,0 +1,283 @@
+============================
+Kurume-SWE verification plan
+============================
+
+The testbench ``swe_tb`` checks ``swe_top`` at its ports. It compares every
+result with the reference model's expected results, and it checks the
+handshake, reset and ring rules of the interface description at every clock
+edge. It was written from the specification and the interface description
+alone, without the RTL. The bench never probes inside the design, so it also
+serves the slice level, where sign-off places the slice under test at
+``dut.u_slice0``.
+
+1 Testbench
+===========
+
+The bench consists of two modules in ``tb/``. The table lists their parts.
+
+=========================  ========================  ==========================================================
+Part                       File                      Function
+=========================  ========================  ==========================================================
+clocks                     ``swe_tb.sv``             ``core_clk`` from ``+period_ns`` (0.888 ns by default);
+                                                     ``ring_clk`` at 8 ns, started at an odd phase offset
+resets                     ``swe_tb.sv``             pins changed between edges and held a whole number of
+                                                     periods, at or above the minimum lengths
+IQ source                  ``swe_tb.sv``             beats of ``NAME.iq.hex`` in stream order, ``iq_first`` on
+                                                     beat 0 only, optional random bubbles, random data and
+                                                     ``iq_first`` while ``iq_valid`` is low
+result sink                ``swe_tb.sv``             compares results in order, optional random ``res_ready``
+                                                     and a hold of ``res_ready`` low
+ring driver and monitor    ``swe_tb.sv``             packets back to back or with random gaps, a model of every
+                                                     register, each returned word checked at its due edge
+port checker               ``swe_tb_port_check.sv``  ``iq_ready`` schedule, reset rules, result hold, unknown
+                                                     control outputs
+watchdog                   ``swe_tb.sv``             ends a run with ``BENCH FAIL`` after a limit set for each
+                                                     run
+=========================  ========================  ==========================================================
+
+A run is chosen with ``+test=NAME``. ``+seed=N`` (1 by default) changes the
+random choices, and ``+ring_phase_ns=T`` overrides the ring clock's phase.
+Every run begins by asserting both resets between clock edges, for 24
+``core_clk`` cycles and 9 ``ring_clk`` cycles. A run ends with ``BENCH PASS``
+when no check failed, and otherwise with ``BENCH FAIL`` and the number of
+errors. The first twelve result mismatches are printed with their index,
+the expected value and the value received. The bench writes no files, uses
+no DPI and overrides no parameters.
+
+2 Test vectors
+==============
+
+The vectors are the files ``NAME.iq.hex`` and ``NAME.res.hex`` in
+``tests/cases/``, made by the model's generator. The first holds 24,576
+beats and the second the 600 results at the reset values of the scale
+registers. The table lists the cases.
+
+==========  ==============================================================================
+Case        Content by bins
+==========  ==============================================================================
+``wave``    wave toward line 31 and toward line 0 at one frame a line, a slow lag of 0.3
+            frame a line, a region without a wave, and a fast wave near the slope floor
+``edge``    a wave cut by frame 0, full-scale phase steps, steady motion under a wave toward
+            line 0, a clipped wave with samples at -32768, and a silent lane 3
+``random``  independent full-range samples
+==========  ==============================================================================
+
+3 Checks made in every run
+==========================
+
+The table lists the checks that are active throughout every run, once the
+first reset has been seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Check
+     - Rule
+   * - ``iq_ready`` and ``res_valid`` low at every ``core_clk`` edge
+       while ``core_rst_n`` is low
+     - specification 6.2
+   * - ``iq_ready`` low at edges 1 to 7 after ``core_rst_n`` rises, and
+       high at edge 8
+     - specification 6.2
+   * - ``iq_ready`` high while waiting for a start, also while beats
+       without ``iq_first`` are offered
+     - specification 4.1
+   * - while loading, ``iq_ready`` high except in the cycle after a beat
+       with j = 0; a beat with ``iq_first`` restarts the count
+     - specification 4.1
+   * - ``iq_ready`` low from the cycle after beat 24,576 for at least
+       12,288 cycles
+     - specification 4.1, 9
+   * - ``res_valid`` stays high, and ``res_data`` and ``res_last`` hold,
+       until the result is taken
+     - interface description 3.2
+   * - every result equal to the expected one, in order, 600 for an
+       ensemble, ``res_last`` on result 600 only, none unexpected
+     - specification 4.5
+   * - each returned ring word sampled exactly 19 ``ring_clk`` edges
+       after the ring took it, with the header and data of the
+       specification's section 5
+     - interface description 4.2, specification 5.1
+   * - no ring word out while ``ring_rst_n`` is low, except at its first
+       edge; no ring word out that was not due
+     - interface description 5
+   * - ``iq_ready``, ``res_valid`` and ``ring_out_valid`` known after
+       reset, and ``res_last`` and ``res_data`` known while ``res_valid``
+       is high
+     - specification 6.2
+
+A ring word is accepted by the bench's model only from edge 6 after
+``ring_rst_n`` rises (specification 6.2), so a packet sent earlier must not
+come back. When a run checks status counters, it reads them at least ten
+ring cycles after the count settled and expects the exact value.
+
+4 Results at other scale settings
+=================================
+
+The expected files hold results at the reset values. The bench predicts
+exactly the results for K_SPEED = 7875, any K_MOD and any SLOPE_FLOOR of
+at least 1024. A result's reset speed s bounds abs(N) to the integers above
+64,512,000 / (s + 1) and at most 64,512,000 / s. Halving K_SPEED gives the
+speed floor(s / 2), because floor(floor(x) / 2) = floor(x / 2). The
+modulus then follows from the new speed and K_MOD. A new floor F saturates
+the result when the whole interval lies at or below F and leaves it
+unchanged when the whole interval lies above. With F = floor(64,512,000 /
+m), where m is the median unsaturated speed of the case, every result falls
+on one side, so no result is left unpredicted.
+
+The other set used in the runs is therefore K_SPEED 7875, K_MOD 1509 and
+SLOPE_FLOOR from the case's median speed. Because the core takes the scale
+registers at the start of each bin, the sink checks each bin of 25 results
+as a whole. All 25 results of a bin must come from one set. The bin may use
+any set that the ring held during the 2,000 core cycles before its first
+result. This allowance covers the transfer to the core (8 ring cycles and 8
+core cycles) and the time from a bin's start to its first result, which is
+within a few bins of correlation at 512 cycles each.
+
+5 Runs
+======
+
+The table lists the runs in the order of the sign-off configuration. The
+core cycles and CPU seconds were measured on the RTL at 0.888 ns. The ten
+runs take about 6 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 30 16 8
+
+   * - Run
+     - Stimulus
+     - Checks beyond section 3
+     - Rules covered
+     - Cycles, CPU
+   * - ``workload``
+     - ``wave`` then ``random``, back to back, source always valid, sink
+       always ready
+     - 1,200 results; ``FIGURE push_cycles N``, the cycles between the two
+       start beats, fails above 43,500; status counters
+     - specification 4.1, 4.5, 9; an ensemble right after a correlation
+     - 87,000, 0.9 s
+   * - ``stalls``
+     - ``wave`` with 25 % bubbles and 60 % random ``res_ready``;
+       ``res_ready`` held low for 20,000 cycles from the end of loading;
+       the start beat of ``edge`` offered from then on; RESULTS read
+       throughout
+     - results exact and complete, so no beat was taken while the slices
+       still read the ensemble; each RESULTS read within the counts of the
+       last eight ring cycles
+     - interface description 3.1, 3.2, 3.3, 5 (``res_ready`` low during
+       correlation, ``iq_valid`` while the slices correlate, read of a
+       counter while it counts)
+     - 71,000, 0.7 s
+   * - ``edge``
+     - ``edge`` with 5 % bubbles and 90 % random ``res_ready``
+     - results exact
+     - specification 3.4, 3.6, 3.8, 4.4
+     - 45,000, 0.4 s
+   * - ``restart``
+     - 800 beats without ``iq_first`` while waiting; ``random`` restarted
+       by the start beat of ``wave`` at a random beat from 1,000 to 6,000
+     - only the results of ``wave``; RESTARTS = 1 and ENSEMBLES = 1 at every
+       slice; RESULTS, ENSEMBLES and the scale registers of the top
+     - specification 3.10, 4.1; interface description 5 (``iq_first``
+       inside an ensemble, beat without ``iq_first`` while waiting)
+     - 47,000, 0.5 s
+   * - ``core_reset``
+     - the other set written in three writes; core reset at minimum length
+       at a random beat from 500 to 3,000, and again after 110 results; the
+       next start beat offered during each reset
+     - start beat taken at edge 8 after each reset; scale registers read
+       back after each reset; status counters 0 after the reset; final
+       ensemble exact with the other set
+     - specification 5.2, 6.2; interface description 5 (core reset during
+       a transfer); core reset after an odd number of writes
+     - 80,000, 0.7 s
+   * - ``ring_reset``
+     - ``random``; the other set written during loading, then a ring reset
+       at minimum length with three packets in flight; a packet at release
+       edges 4 and 5 and one at edges 6 and 7; a second ring reset after
+       100 results
+     - packets in flight and the early packet never return; the packet at
+       edge 6 returns the reset value; results exact at the reset values;
+       RESULTS still counting after the ring reset
+     - specification 5.2, 6.2; interface description 4.1, 5 (ring reset
+       during a packet and during a transfer)
+     - 44,000, 0.4 s
+   * - ``both_resets``
+     - ``random`` with bubbles, back-pressure and random ring traffic to
+       every node, to listed and unlisted addresses; both resets together
+       at minimum length at a random beat from 500 to 12,000; ``edge``
+       offered during the resets
+     - start beat at edge 8; ring read at edge 6 returns the reset values;
+       status counters 0; ``edge`` exact
+     - specification 6.2; resets together from a random state
+     - 46,000, 0.4 s
+   * - ``ring_regs``
+     - every register of nodes 0 to 8, patterns 0x0000, 0xFFFF, 0xA5C3 and
+       0x5A3C; consecutive writes; read-only and unlisted addresses; nodes
+       9 to 15; packets that arrive with done set; a core reset of 300
+       cycles during ring traffic
+     - ID values; read-back; error set with read data 0 and nothing
+       changed; node field less 9 and done 0 past node 8; done packets
+       untouched; the ring unaffected by the core reset
+     - specification 5.1; interface description 4.1, 4.2, 5 (two writes in
+       consecutive packets)
+     - 9,000, 0.04 s
+   * - ``config_crossing``
+     - the other set written in four writes, then a core reset; ``wave``;
+       after bin 1, three writes and a ring reset; once a bin has used the
+       reset values, four writes; once a bin has used them, a ring reset
+     - the bins use the other set, the reset values, the other set and the
+       reset values in turn, each within the allowance of section 4
+     - specification 5.2; interface description 4.2, 5 (ring write while
+       the core uses a register); each reset after odd and even write
+       counts
+     - 44,000, 0.4 s
+   * - ``reset_in_transfer``
+     - 90 ring resets at minimum length, 0 to 89 core cycles after the data
+       word of a K_SPEED write; 90 core resets at minimum length, 0 to 89
+       core cycles after a K_SPEED write, alternating the value and ending
+       on the other set; then ``random``
+     - after every ring reset a read at edge 6 returns 15750; after every
+       core reset ``iq_ready`` rises at edge 8; every bin of ``random``
+       uses the other set
+     - interface description 5 (ring reset and core reset during a
+       transfer to the core); specification 6.2
+     - 87,000, 0.6 s
+
+6 Readings of the interface description
+=======================================
+
+Where the documents leave a detail open, the bench takes the reading in the
+table.
+
+===============================================  ===================================================
+Detail                                           Reading taken by the bench
+===============================================  ===================================================
+the 19th edge of the ring latency                a word taken at edge E is sampled on ``ring_out`` at
+                                                 edge E + 19, one edge per register of the 19
+``ring_out`` at the start of a ring reset        a word launched before the pin fell may be sampled
+                                                 at the first edge; nothing after that
+data word of a write                             returned unchanged, also for a write that sets error
+status counters after a ring reset               0 or the current value; the current value once
+                                                 counting has gone on for eight ring cycles
+``iq_ready`` after a correlation                 may rise at any time from 12,288 cycles after beat
+                                                 24,576; rising too early is caught by the results
+result in the cycle of a core reset              ``res_valid`` already low at the first edge after
+                                                 ``core_rst_n`` falls
+width of the scale registers                     16 bits
+===============================================  ===================================================
+
+7 Not covered
+=============
+
+Scan is not simulated by this bench. ``scan_en`` and ``scan_mode`` are held
+at 0, and the scan shift simulation covers the chains. The bench runs in
+Verilator, which has two states, so its unknown checks only act on
+the random start values of a gate-level run. The four-state check after
+reset is a separate Icarus simulation. The delay stream between the slices
+and the top, the writer queue and the clock gates are judged only through
+the results. The change order's invalid samples are not in these cases.
+Periods other than 0.888 ns were run by hand only. The minimum correlation
+time of 12,288 cycles holds for every LAG_MACS from 4 to 10.

@@ -1,0 +1,179 @@
+// -----------------------------------------------------------------------------
+// slice_acor.sv : lag-one products against the previous frame
+// -----------------------------------------------------------------------------
+
+module slice_acor
+  import swe_pkg::*;
+(
+  input  logic                     fe_clk,
+  input  logic                     rst_n,
+  input  logic                     start,
+  input  logic                     sample_valid,
+  input  logic [SAMPLE_W-1:0]      sample_data,
+  input  logic                     sample_odd,
+  input  logic [ADDR_W-1:0]        sample_word,
+  input  logic [2:0]               sample_line,
+  input  logic [6:0]               sample_depth,
+  input  logic [5:0]               sample_frame,
+  output logic                     prod_valid,
+  output logic signed [PROD_W-1:0] prod_i,
+  output logic signed [PROD_W-1:0] prod_q,
+  output logic [2:0]               prod_line,
+  output logic [6:0]               prod_depth,
+  output logic [5:0]               prod_frame
+);
+
+  // ===========================================================================
+  // Previous-frame memory
+  // ===========================================================================
+
+  // The even slot of a word reads it, and the odd slot writes both samples of
+  // the current frame, so the macro sees one access a cycle at most.
+  logic                  prev_ce;
+  logic                  prev_we;
+  logic [SAMPLE_W-1:0]   even_sample;
+  logic [2*SAMPLE_W-1:0] prev_wdata;
+  logic [2*SAMPLE_W-1:0] prev_rdata;
+
+  assign prev_ce    = sample_valid;
+  assign prev_we    = sample_valid & sample_odd;
+  assign prev_wdata = {sample_data, even_sample};
+
+  always_ff @(posedge fe_clk) begin
+    if (sample_valid && !sample_odd) begin
+      even_sample <= sample_data;
+    end
+  end
+
+  sram_256x64 u_prev_ram (
+    .clk   (fe_clk),
+    .ce    (prev_ce),
+    .we    (prev_we),
+    .addr  (sample_word),
+    .wdata (prev_wdata),
+    .rdata (prev_rdata)
+  );
+
+  // ===========================================================================
+  // Read stage
+  // ===========================================================================
+
+  logic                read_valid;
+  logic [SAMPLE_W-1:0] read_x;
+  logic                read_odd;
+  logic [2:0]          read_line;
+  logic [6:0]          read_depth;
+  logic [5:0]          read_frame;
+  logic [SAMPLE_W-1:0] odd_previous;
+  logic [SAMPLE_W-1:0] previous;
+
+  always_ff @(posedge fe_clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge fe_clk) begin
+    read_x     <= sample_data;
+    read_odd   <= sample_odd;
+    read_line  <= sample_line;
+    read_depth <= sample_depth;
+    read_frame <= sample_frame;
+  end
+
+  // Read data is valid only in the cycle after the even slot's read, and the
+  // odd slot can come many cycles later, so its half is kept here.
+  always_ff @(posedge fe_clk) begin
+    if (read_valid && !read_odd) begin
+      odd_previous <= prev_rdata[2*SAMPLE_W-1:SAMPLE_W];
+    end
+  end
+
+  assign previous = read_odd ? odd_previous : prev_rdata[SAMPLE_W-1:0];
+
+  // ===========================================================================
+  // Operand stage
+  // ===========================================================================
+
+  logic                   oper_valid;
+  logic signed [IQ_W-1:0] oper_x_i;
+  logic signed [IQ_W-1:0] oper_x_q;
+  logic signed [IQ_W-1:0] oper_y_i;
+  logic signed [IQ_W-1:0] oper_y_q;
+  logic [2:0]             oper_line;
+  logic [6:0]             oper_depth;
+  logic [5:0]             oper_frame;
+
+  always_ff @(posedge fe_clk) begin
+    if (!rst_n || start) begin
+      oper_valid <= 1'b0;
+    end else begin
+      oper_valid <= read_valid;
+    end
+  end
+
+  // Frame 0 has no predecessor, so its products are forced to zero here
+  always_ff @(posedge fe_clk) begin
+    oper_x_i   <= read_x[SAMPLE_W-1:IQ_W];
+    oper_x_q   <= read_x[IQ_W-1:0];
+    oper_y_i   <= (read_frame == 6'd0) ? '0 : previous[SAMPLE_W-1:IQ_W];
+    oper_y_q   <= (read_frame == 6'd0) ? '0 : previous[IQ_W-1:0];
+    oper_line  <= read_line;
+    oper_depth <= read_depth;
+    oper_frame <= read_frame;
+  end
+
+  // ===========================================================================
+  // Multiply stage
+  // ===========================================================================
+
+  logic                       mult_valid;
+  logic signed [2*IQ_W-1:0]   mult_ii;
+  logic signed [2*IQ_W-1:0]   mult_qq;
+  logic signed [2*IQ_W-1:0]   mult_qi;
+  logic signed [2*IQ_W-1:0]   mult_iq;
+  logic [2:0]                 mult_line;
+  logic [6:0]                 mult_depth;
+  logic [5:0]                 mult_frame;
+
+  always_ff @(posedge fe_clk) begin
+    if (!rst_n || start) begin
+      mult_valid <= 1'b0;
+    end else begin
+      mult_valid <= oper_valid;
+    end
+  end
+
+  always_ff @(posedge fe_clk) begin
+    mult_ii    <= oper_x_i * oper_y_i;
+    mult_qq    <= oper_x_q * oper_y_q;
+    mult_qi    <= oper_x_q * oper_y_i;
+    mult_iq    <= oper_x_i * oper_y_q;
+    mult_line  <= oper_line;
+    mult_depth <= oper_depth;
+    mult_frame <= oper_frame;
+  end
+
+  // ===========================================================================
+  // Sum stage
+  // ===========================================================================
+
+  always_ff @(posedge fe_clk) begin
+    if (!rst_n || start) begin
+      prod_valid <= 1'b0;
+    end else begin
+      prod_valid <= mult_valid;
+    end
+  end
+
+  always_ff @(posedge fe_clk) begin
+    prod_i     <= PROD_W'(mult_ii) + PROD_W'(mult_qq);
+    prod_q     <= PROD_W'(mult_qi) - PROD_W'(mult_iq);
+    prod_line  <= mult_line;
+    prod_depth <= mult_depth;
+    prod_frame <= mult_frame;
+  end
+
+endmodule

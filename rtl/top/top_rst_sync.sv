@@ -1,0 +1,78 @@
+// -----------------------------------------------------------------------------
+// top_rst_sync.sv : reset synchronizers and equal-depth reset pipelines
+// -----------------------------------------------------------------------------
+
+module top_rst_sync
+  import swe_pkg::*;
+(
+  input  logic              core_clk,
+  input  logic              ring_clk,
+  input  logic              core_rst_n,
+  input  logic              ring_rst_n,
+  input  logic              scan_mode,
+  output logic              core_rst_n_sync,
+  output logic [SLICES-1:0] core_rst_n_slice,
+  output logic [SLICES-1:0] core_rst_n_column,
+  output logic              core_rst_n_west,
+  output logic              ring_rst_n_sync,
+  output logic              ring_rst_n_slice,
+  output logic              ring_rst_n_top
+);
+
+  // ===========================================================================
+  // Synchronizers
+  // ===========================================================================
+
+  reset_sync u_core_sync (
+    .clk        (core_clk),
+    .rst_n_pin  (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (core_rst_n_sync)
+  );
+
+  reset_sync u_ring_sync (
+    .clk        (ring_clk),
+    .rst_n_pin  (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_sync (ring_rst_n_sync)
+  );
+
+  // ===========================================================================
+  // Core pipelines
+  // ===========================================================================
+
+  // One pipeline for each slice column and one for the west region, so that
+  // the stages can be spread along the block. Stage 3 goes to the slice, which
+  // adds its own stage 4, and stage 4 here resets the top's logic in the same
+  // column on the same edge.
+  for (genvar k = 0; k <= SLICES; k++) begin : g_core
+    logic [3:0] stage;
+
+    always_ff @(posedge core_clk) begin
+      stage <= {stage[2:0], core_rst_n_sync};
+    end
+
+    if (k < SLICES) begin : g_column
+      assign core_rst_n_slice[k]  = stage[2];
+      assign core_rst_n_column[k] = stage[3];
+    end else begin : g_west
+      assign core_rst_n_west = stage[3];
+    end
+  end
+
+  // ===========================================================================
+  // Ring pipeline
+  // ===========================================================================
+
+  // Stage 2 goes to the slices, which add stage 3, and stage 3 resets the
+  // top's own ring logic.
+  logic [2:0] ring_stage;
+
+  always_ff @(posedge ring_clk) begin
+    ring_stage <= {ring_stage[1:0], ring_rst_n_sync};
+  end
+
+  assign ring_rst_n_slice = ring_stage[1];
+  assign ring_rst_n_top   = ring_stage[2];
+
+endmodule
