@@ -110,29 +110,181 @@ module swe_top
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_in;
   logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
 
-  for (genvar k = 0; k < SLICES; k++) begin : g_slice
-    swe_slice u_slice (
-      .core_clk       (core_clk),
-      .ring_clk       (ring_clk),
-      .core_rst_n     (core_rst_n_slice[k]),
-      .ring_rst_n     (ring_rst_n_slice),
-      .iq_valid       (slice_iq_valid[k]),
-      .iq_first       (slice_iq_first[k]),
-      .iq_data        (slice_iq_data[k]),
-      .iq_nbr_data    (slice_nbr_data[k]),
-      .dly_valid      (slice_dly_valid[k]),
-      .dly_ready      (slice_dly_ready[k]),
-      .dly_last       (slice_dly_last[k]),
-      .dly_data       (slice_dly_data[k]),
-      .ring_in_valid  (ring_valid[k]),
-      .ring_in_data   (ring_data[k]),
-      .ring_out_valid (ring_valid[k+1]),
-      .ring_out_data  (ring_data[k+1]),
-      .scan_en        (scan_en),
-      .scan_in        (slice_scan_in[k]),
-      .scan_out       (slice_scan_out[k])
-    );
-  end
+  swe_slice u_slice0 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[0]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[0]),
+    .iq_first       (slice_iq_first[0]),
+    .iq_data        (slice_iq_data[0]),
+    .iq_nbr_data    (slice_nbr_data[0]),
+    .dly_valid      (slice_dly_valid[0]),
+    .dly_ready      (slice_dly_ready[0]),
+    .dly_last       (slice_dly_last[0]),
+    .dly_data       (slice_dly_data[0]),
+    .ring_in_valid  (ring_valid[0]),
+    .ring_in_data   (ring_data[0]),
+    .ring_out_valid (ring_valid[1]),
+    .ring_out_data  (ring_data[1]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[0]),
+    .scan_out       (slice_scan_out[0])
+  );
+
+  swe_slice u_slice1 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[1]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[1]),
+    .iq_first       (slice_iq_first[1]),
+    .iq_data        (slice_iq_data[1]),
+    .iq_nbr_data    (slice_nbr_data[1]),
+    .dly_valid      (slice_dly_valid[1]),
+    .dly_ready      (slice_dly_ready[1]),
+    .dly_last       (slice_dly_last[1]),
+    .dly_data       (slice_dly_data[1]),
+    .ring_in_valid  (ring_valid[1]),
+    .ring_in_data   (ring_data[1]),
+    .ring_out_valid (ring_valid[2]),
+    .ring_out_data  (ring_data[2]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[1]),
+    .scan_out       (slice_scan_out[1])
+  );
+
+  swe_slice u_slice2 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[2]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[2]),
+    .iq_first       (slice_iq_first[2]),
+    .iq_data        (slice_iq_data[2]),
+    .iq_nbr_data    (slice_nbr_data[2]),
+    .dly_valid      (slice_dly_valid[2]),
+    .dly_ready      (slice_dly_ready[2]),
+    .dly_last       (slice_dly_last[2]),
+    .dly_data       (slice_dly_data[2]),
+    .ring_in_valid  (ring_valid[2]),
+    .ring_in_data   (ring_data[2]),
+    .ring_out_valid (ring_valid[3]),
+    .ring_out_data  (ring_data[3]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[2]),
+    .scan_out       (slice_scan_out[2])
+  );
+
+  swe_slice u_slice3 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[3]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[3]),
+    .iq_first       (slice_iq_first[3]),
+    .iq_data        (slice_iq_data[3]),
+    .iq_nbr_data    (slice_nbr_data[3]),
+    .dly_valid      (slice_dly_valid[3]),
+    .dly_ready      (slice_dly_ready[3]),
+    .dly_last       (slice_dly_last[3]),
+    .dly_data       (slice_dly_data[3]),
+    .ring_in_valid  (ring_valid[3]),
+    .ring_in_data   (ring_data[3]),
+    .ring_out_valid (ring_valid[4]),
+    .ring_out_data  (ring_data[4]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[3]),
+    .scan_out       (slice_scan_out[3])
+  );
+
+  swe_slice u_slice4 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[4]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[4]),
+    .iq_first       (slice_iq_first[4]),
+    .iq_data        (slice_iq_data[4]),
+    .iq_nbr_data    (slice_nbr_data[4]),
+    .dly_valid      (slice_dly_valid[4]),
+    .dly_ready      (slice_dly_ready[4]),
+    .dly_last       (slice_dly_last[4]),
+    .dly_data       (slice_dly_data[4]),
+    .ring_in_valid  (ring_valid[4]),
+    .ring_in_data   (ring_data[4]),
+    .ring_out_valid (ring_valid[5]),
+    .ring_out_data  (ring_data[5]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[4]),
+    .scan_out       (slice_scan_out[4])
+  );
+
+  swe_slice u_slice5 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[5]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[5]),
+    .iq_first       (slice_iq_first[5]),
+    .iq_data        (slice_iq_data[5]),
+    .iq_nbr_data    (slice_nbr_data[5]),
+    .dly_valid      (slice_dly_valid[5]),
+    .dly_ready      (slice_dly_ready[5]),
+    .dly_last       (slice_dly_last[5]),
+    .dly_data       (slice_dly_data[5]),
+    .ring_in_valid  (ring_valid[5]),
+    .ring_in_data   (ring_data[5]),
+    .ring_out_valid (ring_valid[6]),
+    .ring_out_data  (ring_data[6]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[5]),
+    .scan_out       (slice_scan_out[5])
+  );
+
+  swe_slice u_slice6 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[6]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[6]),
+    .iq_first       (slice_iq_first[6]),
+    .iq_data        (slice_iq_data[6]),
+    .iq_nbr_data    (slice_nbr_data[6]),
+    .dly_valid      (slice_dly_valid[6]),
+    .dly_ready      (slice_dly_ready[6]),
+    .dly_last       (slice_dly_last[6]),
+    .dly_data       (slice_dly_data[6]),
+    .ring_in_valid  (ring_valid[6]),
+    .ring_in_data   (ring_data[6]),
+    .ring_out_valid (ring_valid[7]),
+    .ring_out_data  (ring_data[7]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[6]),
+    .scan_out       (slice_scan_out[6])
+  );
+
+  swe_slice u_slice7 (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n_slice[7]),
+    .ring_rst_n     (ring_rst_n_slice),
+    .iq_valid       (slice_iq_valid[7]),
+    .iq_first       (slice_iq_first[7]),
+    .iq_data        (slice_iq_data[7]),
+    .iq_nbr_data    (slice_nbr_data[7]),
+    .dly_valid      (slice_dly_valid[7]),
+    .dly_ready      (slice_dly_ready[7]),
+    .dly_last       (slice_dly_last[7]),
+    .dly_data       (slice_dly_data[7]),
+    .ring_in_valid  (ring_valid[7]),
+    .ring_in_data   (ring_data[7]),
+    .ring_out_valid (ring_valid[8]),
+    .ring_out_data  (ring_data[8]),
+    .scan_en        (scan_en),
+    .scan_in        (slice_scan_in[7]),
+    .scan_out       (slice_scan_out[7])
+  );
 
   // ===========================================================================
   // Delay collection and fit
