@@ -14,21 +14,19 @@ module slice_acor
   input  logic [ADDR_W-1:0]        sample_word,
   input  logic [2:0]               sample_line,
   input  logic [6:0]               sample_depth,
-  input  logic [5:0]               sample_frame,
+  input  logic                     sample_first_frame,
   output logic                     prod_valid,
   output logic signed [PROD_W-1:0] prod_i,
   output logic signed [PROD_W-1:0] prod_q,
   output logic [2:0]               prod_line,
-  output logic [6:0]               prod_depth,
-  output logic [5:0]               prod_frame
+  output logic [6:0]               prod_depth
 );
 
   // ===========================================================================
   // Previous-frame memory
   // ===========================================================================
 
-  // The even slot of a word reads it, and the odd slot writes both samples of
-  // the current frame, so the macro sees one access a cycle at most.
+  // Even slots read the word, odd slots write both new samples back
   logic                  prev_ce;
   logic                  prev_we;
   logic [SAMPLE_W-1:0]   even_sample;
@@ -63,7 +61,7 @@ module slice_acor
   logic                read_odd;
   logic [2:0]          read_line;
   logic [6:0]          read_depth;
-  logic [5:0]          read_frame;
+  logic                read_first_frame;
   logic [SAMPLE_W-1:0] odd_previous;
   logic [SAMPLE_W-1:0] previous;
 
@@ -76,11 +74,11 @@ module slice_acor
   end
 
   always_ff @(posedge fe_clk) begin
-    read_x     <= sample_data;
-    read_odd   <= sample_odd;
-    read_line  <= sample_line;
-    read_depth <= sample_depth;
-    read_frame <= sample_frame;
+    read_x           <= sample_data;
+    read_odd         <= sample_odd;
+    read_line        <= sample_line;
+    read_depth       <= sample_depth;
+    read_first_frame <= sample_first_frame;
   end
 
   // Read data is valid only in the cycle after the even slot's read, and the
@@ -104,7 +102,6 @@ module slice_acor
   logic signed [IQ_W-1:0] oper_y_q;
   logic [2:0]             oper_line;
   logic [6:0]             oper_depth;
-  logic [5:0]             oper_frame;
 
   always_ff @(posedge fe_clk) begin
     if (!rst_n || start) begin
@@ -118,25 +115,23 @@ module slice_acor
   always_ff @(posedge fe_clk) begin
     oper_x_i   <= read_x[SAMPLE_W-1:IQ_W];
     oper_x_q   <= read_x[IQ_W-1:0];
-    oper_y_i   <= (read_frame == 6'd0) ? '0 : previous[SAMPLE_W-1:IQ_W];
-    oper_y_q   <= (read_frame == 6'd0) ? '0 : previous[IQ_W-1:0];
+    oper_y_i   <= read_first_frame ? '0 : previous[SAMPLE_W-1:IQ_W];
+    oper_y_q   <= read_first_frame ? '0 : previous[IQ_W-1:0];
     oper_line  <= read_line;
     oper_depth <= read_depth;
-    oper_frame <= read_frame;
   end
 
   // ===========================================================================
   // Multiply stage
   // ===========================================================================
 
-  logic                       mult_valid;
-  logic signed [2*IQ_W-1:0]   mult_ii;
-  logic signed [2*IQ_W-1:0]   mult_qq;
-  logic signed [2*IQ_W-1:0]   mult_qi;
-  logic signed [2*IQ_W-1:0]   mult_iq;
-  logic [2:0]                 mult_line;
-  logic [6:0]                 mult_depth;
-  logic [5:0]                 mult_frame;
+  logic                     mult_valid;
+  logic signed [2*IQ_W-1:0] mult_ii;
+  logic signed [2*IQ_W-1:0] mult_qq;
+  logic signed [2*IQ_W-1:0] mult_qi;
+  logic signed [2*IQ_W-1:0] mult_iq;
+  logic [2:0]               mult_line;
+  logic [6:0]               mult_depth;
 
   always_ff @(posedge fe_clk) begin
     if (!rst_n || start) begin
@@ -153,7 +148,6 @@ module slice_acor
     mult_iq    <= oper_x_i * oper_y_q;
     mult_line  <= oper_line;
     mult_depth <= oper_depth;
-    mult_frame <= oper_frame;
   end
 
   // ===========================================================================
@@ -173,7 +167,6 @@ module slice_acor
     prod_q     <= PROD_W'(mult_qi) - PROD_W'(mult_iq);
     prod_line  <= mult_line;
     prod_depth <= mult_depth;
-    prod_frame <= mult_frame;
   end
 
 endmodule

@@ -11,46 +11,54 @@ module slice_cordic
   input  logic                      bin_valid,
   input  logic signed [KSUM_W-1:0]  bin_i,
   input  logic signed [KSUM_W-1:0]  bin_q,
-  input  logic [6:0]                bin_pixel,
-  input  logic [5:0]                bin_frame,
-  input  logic                      bin_last,
   output logic                      disp_valid,
   output logic signed [PHASE_W-1:0] disp_phase,
   output logic [MAG_W-1:0]          disp_magnitude,
-  output logic [EXP_W-1:0]          disp_exponent,
-  output logic [6:0]                disp_pixel,
-  output logic [5:0]                disp_frame,
-  output logic                      disp_last
+  output logic [EXP_W-1:0]          disp_exponent
 );
 
-  localparam int XY_W            = 20;
-  localparam int Z_W             = 22;
-  localparam int ITERATIONS      = 16;
-  localparam int ROTATION_STAGES = ITERATIONS / 2;
-  localparam int HALF_TURN       = 1 << 19;
-  localparam int ROUND_OFFSET    = 8;
+  localparam int XY_W         = 20;
+  localparam int Z_W          = 22;
+  localparam int ITERATIONS   = 16;
+  localparam int HALF_TURN    = 1 << 19;
+  localparam int ROUND_OFFSET = 8;
+  localparam int PHASE_MAX    = 32767;
 
   // atan(2^-i) in units of pi / 2^19
-  localparam int ANGLE [ITERATIONS] = '{
-    131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
-    652,    326,   163,   81,    41,    20,   10,   5
-  };
+  function automatic logic signed [Z_W-1:0] angle(input int step);
+    case (step)
+      0:       angle = Z_W'(131072);
+      1:       angle = Z_W'(77376);
+      2:       angle = Z_W'(40884);
+      3:       angle = Z_W'(20753);
+      4:       angle = Z_W'(10417);
+      5:       angle = Z_W'(5213);
+      6:       angle = Z_W'(2607);
+      7:       angle = Z_W'(1304);
+      8:       angle = Z_W'(652);
+      9:       angle = Z_W'(326);
+      10:      angle = Z_W'(163);
+      11:      angle = Z_W'(81);
+      12:      angle = Z_W'(41);
+      13:      angle = Z_W'(20);
+      14:      angle = Z_W'(10);
+      default: angle = Z_W'(5);
+    endcase
+  endfunction
 
   // ===========================================================================
   // Exponent stage
   // ===========================================================================
 
-  // The sign of R_I is folded in here as a ones' complement, and the shift
-  // stage adds the missing one, which gives -(R >>> e) without a negation.
+  // The sign of R_I is folded in here as a ones' complement, and the
+  // pre-rotation stage adds the missing one. This gives -(R >>> e) with no
+  // negation ahead of the shift.
   logic                     norm_valid;
   logic                     norm_negative;
   logic                     norm_q_negative;
   logic                     norm_zero;
   logic signed [KSUM_W-1:0] norm_i;
   logic signed [KSUM_W-1:0] norm_q;
-  logic [6:0]               norm_pixel;
-  logic [5:0]               norm_frame;
-  logic                     norm_last;
   (* keep *) logic [EXP_W-1:0] norm_exponent;
 
   logic [KSUM_W-2:0] width_bits;
@@ -59,6 +67,7 @@ module slice_cordic
   assign width_bits = (bin_i[KSUM_W-2:0] ^ {(KSUM_W-1){bin_i[KSUM_W-1]}})
                     | (bin_q[KSUM_W-2:0] ^ {(KSUM_W-1){bin_q[KSUM_W-1]}});
 
+  // Exponent from the highest bit that differs from the sign
   always_comb begin
     exponent = '0;
     for (int bit_index = IQ_W - 1; bit_index < KSUM_W - 1; bit_index++) begin
@@ -83,132 +92,127 @@ module slice_cordic
     norm_i          <= bin_i ^ {KSUM_W{bin_i[KSUM_W-1]}};
     norm_q          <= bin_q ^ {KSUM_W{bin_i[KSUM_W-1]}};
     norm_exponent   <= exponent;
-    norm_pixel      <= bin_pixel;
-    norm_frame      <= bin_frame;
-    norm_last       <= bin_last;
   end
 
   // ===========================================================================
-  // Shift and pre-rotation stage
+  // Shift stage
   // ===========================================================================
 
-  logic signed [KSUM_W-1:0] shifted_i;
-  logic signed [KSUM_W-1:0] shifted_q;
-  logic signed [IQ_W:0]     start_x;
-  logic signed [IQ_W:0]     start_y;
-  logic signed [Z_W-1:0]    start_z;
+  logic                   shift_valid;
+  logic                   shift_negative;
+  logic                   shift_q_negative;
+  logic                   shift_zero;
+  logic [IQ_W-1:0]        shift_i;
+  logic [IQ_W-1:0]        shift_q;
+  (* keep *) logic [EXP_W-1:0] shift_exponent;
 
-  assign shifted_i = norm_i >>> norm_exponent;
-  assign shifted_q = norm_q >>> norm_exponent;
-  assign start_x   = (IQ_W+1)'(shifted_i[IQ_W-1:0]) + (IQ_W+1)'(norm_negative);
-  assign start_y   = (IQ_W+1)'(signed'(shifted_q[IQ_W-1:0])) + (IQ_W+1)'(norm_negative);
+  always_ff @(posedge fe_clk) begin
+    if (!rst_n || start) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge fe_clk) begin
+    shift_negative   <= norm_negative;
+    shift_q_negative <= norm_q_negative;
+    shift_zero       <= norm_zero;
+    shift_i          <= IQ_W'(norm_i >>> norm_exponent);
+    shift_q          <= IQ_W'(norm_q >>> norm_exponent);
+    shift_exponent   <= norm_exponent;
+  end
+
+  // ===========================================================================
+  // Pre-rotation stage
+  // ===========================================================================
+
+  logic signed [IQ_W:0]  start_x;
+  logic signed [IQ_W:0]  start_y;
+  logic signed [Z_W-1:0] start_z;
+
+  assign start_x = (IQ_W+1)'(shift_i) + (IQ_W+1)'(shift_negative);
+  assign start_y = (IQ_W+1)'(signed'(shift_q)) + (IQ_W+1)'(shift_negative);
 
   // The rounding offset of the output is added to z here, where it is free
   always_comb begin
-    if (!norm_negative) begin
+    if (!shift_negative) begin
       start_z = Z_W'(ROUND_OFFSET);
-    end else if (norm_q_negative) begin
+    end else if (shift_q_negative) begin
       start_z = Z_W'(ROUND_OFFSET - HALF_TURN);
     end else begin
       start_z = Z_W'(ROUND_OFFSET + HALF_TURN);
     end
   end
 
-  logic                     rot_valid [ROTATION_STAGES+1];
-  logic                     rot_zero  [ROTATION_STAGES+1];
-  (* keep *) logic signed [XY_W-1:0] rot_x [ROTATION_STAGES+1];
-  logic signed [XY_W-1:0]   rot_y     [ROTATION_STAGES+1];
-  logic signed [Z_W-1:0]    rot_z     [ROTATION_STAGES+1];
-  logic [6:0]               rot_pixel [ROTATION_STAGES+1];
-  logic [5:0]               rot_frame [ROTATION_STAGES+1];
-  logic                     rot_last  [ROTATION_STAGES+1];
-  (* keep *) logic [EXP_W-1:0] rot_exponent [ROTATION_STAGES+1];
+  // The x and exponent pipelines are packed so that keep holds every stage
+  logic                   rot_valid [ITERATIONS+1];
+  logic                   rot_zero  [ITERATIONS+1];
+  logic signed [XY_W-1:0] rot_y     [ITERATIONS+1];
+  logic signed [Z_W-1:0]  rot_z     [ITERATIONS+1];
+  (* keep *) logic [ITERATIONS:0][XY_W-1:0]  rot_x;
+  (* keep *) logic [ITERATIONS:0][EXP_W-1:0] rot_exponent;
 
   always_ff @(posedge fe_clk) begin
     if (!rst_n || start) begin
       rot_valid[0] <= 1'b0;
     end else begin
-      rot_valid[0] <= norm_valid;
+      rot_valid[0] <= shift_valid;
     end
   end
 
   always_ff @(posedge fe_clk) begin
-    rot_zero[0]     <= norm_zero;
+    rot_zero[0]     <= shift_zero;
     rot_x[0]        <= {start_x[IQ_W], start_x, 2'b00};
     rot_y[0]        <= {start_y[IQ_W], start_y, 2'b00};
     rot_z[0]        <= start_z;
-    rot_exponent[0] <= norm_exponent;
-    rot_pixel[0]    <= norm_pixel;
-    rot_frame[0]    <= norm_frame;
-    rot_last[0]     <= norm_last;
+    rot_exponent[0] <= shift_exponent;
   end
 
   // ===========================================================================
-  // Rotation stages, two iterations each
+  // Rotation stages
   // ===========================================================================
 
-  for (genvar stage = 0; stage < ROTATION_STAGES; stage++) begin : g_rotation
-    localparam int FIRST  = 2 * stage;
-    localparam int SECOND = 2 * stage + 1;
-
-    logic                   first_up;
-    logic                   second_up;
-    logic signed [XY_W-1:0] mid_x;
-    logic signed [XY_W-1:0] mid_y;
+  // One iteration a stage: the direction of each iteration waits for the
+  // sign of the previous sum, so two would chain two 20-bit carries.
+  for (genvar step = 0; step < ITERATIONS; step++) begin : g_rotation
+    logic signed [XY_W-1:0] x;
+    logic signed [XY_W-1:0] y;
+    logic signed [Z_W-1:0]  z;
     logic signed [XY_W-1:0] next_x;
     logic signed [XY_W-1:0] next_y;
-    logic signed [Z_W-1:0]  step_z;
+    logic signed [Z_W-1:0]  next_z;
 
-    assign first_up = !rot_y[stage][XY_W-1];
+    assign x = rot_x[step];
+    assign y = rot_y[step];
+    assign z = rot_z[step];
 
     always_comb begin
-      if (first_up) begin
-        mid_x = rot_x[stage] + (rot_y[stage] >>> FIRST);
-        mid_y = rot_y[stage] - (rot_x[stage] >>> FIRST);
+      if (!y[XY_W-1]) begin
+        next_x = x + (y >>> step);
+        next_y = y - (x >>> step);
+        next_z = z + angle(step);
       end else begin
-        mid_x = rot_x[stage] - (rot_y[stage] >>> FIRST);
-        mid_y = rot_y[stage] + (rot_x[stage] >>> FIRST);
+        next_x = x - (y >>> step);
+        next_y = y + (x >>> step);
+        next_z = z - angle(step);
       end
-    end
-
-    assign second_up = !mid_y[XY_W-1];
-
-    always_comb begin
-      if (second_up) begin
-        next_x = mid_x + (mid_y >>> SECOND);
-        next_y = mid_y - (mid_x >>> SECOND);
-      end else begin
-        next_x = mid_x - (mid_y >>> SECOND);
-        next_y = mid_y + (mid_x >>> SECOND);
-      end
-    end
-
-    always_comb begin
-      case ({first_up, second_up})
-        2'b11:   step_z = Z_W'(ANGLE[FIRST] + ANGLE[SECOND]);
-        2'b10:   step_z = Z_W'(ANGLE[FIRST] - ANGLE[SECOND]);
-        2'b01:   step_z = Z_W'(ANGLE[SECOND] - ANGLE[FIRST]);
-        default: step_z = Z_W'(-ANGLE[FIRST] - ANGLE[SECOND]);
-      endcase
     end
 
     always_ff @(posedge fe_clk) begin
       if (!rst_n || start) begin
-        rot_valid[stage+1] <= 1'b0;
+        rot_valid[step+1] <= 1'b0;
       end else begin
-        rot_valid[stage+1] <= rot_valid[stage];
+        rot_valid[step+1] <= rot_valid[step];
       end
     end
 
     always_ff @(posedge fe_clk) begin
-      rot_zero[stage+1]     <= rot_zero[stage];
-      rot_x[stage+1]        <= next_x;
-      rot_y[stage+1]        <= next_y;
-      rot_z[stage+1]        <= rot_z[stage] + step_z;
-      rot_exponent[stage+1] <= rot_exponent[stage];
-      rot_pixel[stage+1]    <= rot_pixel[stage];
-      rot_frame[stage+1]    <= rot_frame[stage];
-      rot_last[stage+1]     <= rot_last[stage];
+      rot_zero[step+1]     <= rot_zero[step];
+      rot_x[step+1]        <= next_x;
+      rot_y[step+1]        <= next_y;
+      rot_z[step+1]        <= next_z;
+      rot_exponent[step+1] <= rot_exponent[step];
     end
   end
 
@@ -219,30 +223,23 @@ module slice_cordic
   // z already holds the rounding offset, so the phase is z >>> 4 clamped to
   // +-32767. A zero input would leave the sum of the angle table in z.
   logic signed [Z_W-5:0] rounded;
-  logic                  above;
-  logic                  below;
 
-  assign rounded = rot_z[ROTATION_STAGES][Z_W-1:4];
-  assign above   = rounded > (Z_W-4)'(32767);
-  assign below   = rounded < -(Z_W-4)'(32767);
+  assign rounded = rot_z[ITERATIONS][Z_W-1:4];
 
   always_comb begin
-    if (rot_zero[ROTATION_STAGES]) begin
+    if (rot_zero[ITERATIONS]) begin
       disp_phase = '0;
-    end else if (above) begin
-      disp_phase = PHASE_W'(32767);
-    end else if (below) begin
-      disp_phase = PHASE_W'(-32767);
+    end else if (rounded > (Z_W-4)'(PHASE_MAX)) begin
+      disp_phase = PHASE_W'(PHASE_MAX);
+    end else if (rounded < -(Z_W-4)'(PHASE_MAX)) begin
+      disp_phase = PHASE_W'(-PHASE_MAX);
     end else begin
       disp_phase = rounded[PHASE_W-1:0];
     end
   end
 
-  assign disp_valid     = rot_valid[ROTATION_STAGES];
-  assign disp_magnitude = rot_x[ROTATION_STAGES][MAG_W+1:2];
-  assign disp_exponent  = rot_exponent[ROTATION_STAGES];
-  assign disp_pixel     = rot_pixel[ROTATION_STAGES];
-  assign disp_frame     = rot_frame[ROTATION_STAGES];
-  assign disp_last      = rot_last[ROTATION_STAGES];
+  assign disp_valid     = rot_valid[ITERATIONS];
+  assign disp_magnitude = rot_x[ITERATIONS][MAG_W+1:2];
+  assign disp_exponent  = rot_exponent[ITERATIONS];
 
 endmodule

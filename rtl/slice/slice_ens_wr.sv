@@ -5,21 +5,18 @@
 module slice_ens_wr
   import swe_pkg::*;
 (
-  input  logic                      fe_clk,
-  input  logic                      rst_n,
-  input  logic                      start,
-  input  logic                      disp_valid,
-  input  logic signed [PHASE_W-1:0] disp_phase,
-  input  logic [MAG_W-1:0]          disp_magnitude,
-  input  logic [EXP_W-1:0]          disp_exponent,
-  input  logic [6:0]                disp_pixel,
-  input  logic [5:0]                disp_frame,
-  input  logic                      disp_last,
-  output logic                      load_done,
-  output logic [ENS_MACROS-1:0]     ens_ce,
-  output logic [ENS_MACROS-1:0]     ens_we,
-  output logic [ADDR_W-1:0]         ens_addr,
-  output logic [ENS_W-1:0]          ens_wdata,
+  input  logic                        fe_clk,
+  input  logic                        rst_n,
+  input  logic                        start,
+  input  logic                        disp_valid,
+  input  logic signed [PHASE_W-1:0]   disp_phase,
+  input  logic [MAG_W-1:0]            disp_magnitude,
+  input  logic [EXP_W-1:0]            disp_exponent,
+  output logic                        load_done,
+  output logic [ENS_MACROS-1:0]       ens_ce,
+  output logic [ENS_MACROS-1:0]       ens_we,
+  output logic [ADDR_W-1:0]           ens_addr,
+  output logic [ENS_W-1:0]            ens_wdata,
   input  logic [ENS_MACROS*ENS_W-1:0] ens_rdata
 );
 
@@ -30,10 +27,11 @@ module slice_ens_wr
   // Displacement queue
   // ===========================================================================
 
+  // The densest completion pattern (two bins in consecutive cycles, each a
+  // two-cycle merge) holds one entry at most, so two entries leave a margin.
+  // The magnitude and exponent are kept for the change order although the
+  // base revision does not read them.
   logic [QUEUE_DEPTH-1:0][PHASE_W-1:0] queue_phase;
-  logic [QUEUE_DEPTH-1:0][6:0]         queue_pixel;
-  logic [QUEUE_DEPTH-1:0][5:0]         queue_frame;
-  logic [QUEUE_DEPTH-1:0]              queue_last;
   (* keep *) logic [QUEUE_DEPTH-1:0][MAG_W-1:0] queue_magnitude;
   (* keep *) logic [QUEUE_DEPTH-1:0][EXP_W-1:0] queue_exponent;
 
@@ -62,9 +60,6 @@ module slice_ens_wr
       queue_phase[queue_tail]     <= disp_phase;
       queue_magnitude[queue_tail] <= disp_magnitude;
       queue_exponent[queue_tail]  <= disp_exponent;
-      queue_pixel[queue_tail]     <= disp_pixel;
-      queue_frame[queue_tail]     <= disp_frame;
-      queue_last[queue_tail]      <= disp_last;
     end
   end
 
@@ -78,20 +73,42 @@ module slice_ens_wr
   // Head entry
   // ===========================================================================
 
-  logic [PHASE_W-1:0] head_phase;
-  logic [6:0]         head_pixel;
+  // Displacements leave the CORDIC in the same order in every frame, so the
+  // pixel and frame of the head follow from a count of the entries taken.
+  // Bins of lines 0 and 4 alternate first, then lines 1 to 3 follow in turn.
+  logic [6:0]         head_index;
   logic [5:0]         head_frame;
+  logic [6:0]         head_pixel;
   logic               head_last;
   logic               head_whole;
+  logic [PHASE_W-1:0] head_phase;
   logic [PHASE_W-1:0] write_value;
 
+  always_ff @(posedge fe_clk) begin
+    if (!rst_n || start) begin
+      head_index <= '0;
+      head_frame  <= '0;
+    end else if (pop) begin
+      head_index <= (head_index == 7'(PIXELS - 1)) ? 7'd0 : head_index + 7'd1;
+      head_frame  <= (head_index == 7'(PIXELS - 1)) ? head_frame + 6'd1 : head_frame;
+    end
+  end
+
+  always_comb begin
+    if (head_index >= 7'(2 * BINS)) begin
+      head_pixel = head_index - 7'(BINS);
+    end else if (head_index[0]) begin
+      head_pixel = 7'(4 * BINS) + 7'(head_index[5:1]);
+    end else begin
+      head_pixel = 7'(head_index[5:1]);
+    end
+  end
+
   assign head_phase = queue_phase[queue_head];
-  assign head_pixel = queue_pixel[queue_head];
-  assign head_frame = queue_frame[queue_head];
-  assign head_last  = queue_last[queue_head];
+  assign head_last  = (head_frame == 6'(FRAMES - 1)) && (head_index == 7'(PIXELS - 1));
   assign head_whole = head_frame[2:0] == 3'd0;
 
-  // Every displacement written passes this one selection
+  // Every displacement reaches the macros through this one selection
   assign write_value = (head_frame == 6'd0) ? PHASE_W'(0) : head_phase;
 
   // ===========================================================================
@@ -101,19 +118,19 @@ module slice_ens_wr
   // The first frame of a word writes it whole. Later frames read the word and
   // write it back two cycles later with their field replaced. A read is
   // followed by the write of the read before it, so merges issue in pairs.
-  logic               issue_read;
-  logic [2:0]         issue_field;
-  logic [PHASE_W-1:0] issue_value;
-  logic               issue_last;
-  logic               merge_due;
-  logic [ENS_MACROS-1:0] merge_select;
-  logic [ADDR_W-1:0]  merge_addr;
-  logic [2:0]         merge_field;
-  logic [PHASE_W-1:0] merge_value;
-  logic               merge_last;
-  logic [ENS_W-1:0]   read_word;
-  logic [ENS_W-1:0]   merged_word;
   logic [ENS_MACROS-1:0] head_select;
+  logic                  issue_read;
+  logic [2:0]            issue_field;
+  logic [PHASE_W-1:0]    issue_value;
+  logic                  issue_last;
+  logic                  merge_due;
+  logic [ENS_MACROS-1:0] merge_select;
+  logic [ADDR_W-1:0]     merge_addr;
+  logic [2:0]            merge_field;
+  logic [PHASE_W-1:0]    merge_value;
+  logic                  merge_last;
+  logic [ENS_W-1:0]      read_word;
+  logic [ENS_W-1:0]      merged_word;
 
   assign pop         = (queue_count != '0) && !merge_due;
   assign head_select = ENS_MACROS'(1) << head_frame[5:4];
@@ -135,6 +152,7 @@ module slice_ens_wr
     end
   end
 
+  // Frame 63 is the last frame of its word, so the final write is a merge
   always_ff @(posedge fe_clk) begin
     if (!rst_n || start) begin
       ens_ce    <= '0;

@@ -5,21 +5,21 @@
 module slice_front
   import swe_pkg::*;
 (
-  input  logic                          core_clk,
-  input  logic                          fe_clk,
-  input  logic                          rst_n,
-  input  logic                          iq_valid,
-  input  logic                          iq_first,
-  input  logic [SAMPLE_W-1:0]           iq_data,
-  input  logic [SAMPLE_W-1:0]           iq_nbr_data,
-  input  logic                          load_allowed,
-  output logic                          start_beat,
-  output logic                          load_done,
-  output logic [ENS_MACROS-1:0]         ens_ce,
-  output logic [ENS_MACROS-1:0]         ens_we,
-  output logic [ADDR_W-1:0]             ens_addr,
-  output logic [ENS_W-1:0]              ens_wdata,
-  input  logic [ENS_MACROS*ENS_W-1:0]   ens_rdata
+  input  logic                        core_clk,
+  input  logic                        fe_clk,
+  input  logic                        rst_n,
+  input  logic                        iq_valid,
+  input  logic                        iq_first,
+  input  logic [SAMPLE_W-1:0]         iq_data,
+  input  logic [SAMPLE_W-1:0]         iq_nbr_data,
+  input  logic                        load_allowed,
+  output logic                        start_beat,
+  output logic                        load_done,
+  output logic [ENS_MACROS-1:0]       ens_ce,
+  output logic [ENS_MACROS-1:0]       ens_we,
+  output logic [ADDR_W-1:0]           ens_addr,
+  output logic [ENS_W-1:0]            ens_wdata,
+  input  logic [ENS_MACROS*ENS_W-1:0] ens_rdata
 );
 
   // ===========================================================================
@@ -32,24 +32,24 @@ module slice_front
   logic [ADDR_W-1:0]   sample_word;
   logic [2:0]          sample_line;
   logic [6:0]          sample_depth;
-  logic [5:0]          sample_frame;
+  logic                sample_first_frame;
 
   slice_lane_in u_lane_in (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .iq_valid     (iq_valid),
-    .iq_first     (iq_first),
-    .iq_data      (iq_data),
-    .iq_nbr_data  (iq_nbr_data),
-    .load_allowed (load_allowed),
-    .start_beat   (start_beat),
-    .sample_valid (sample_valid),
-    .sample_data  (sample_data),
-    .sample_odd   (sample_odd),
-    .sample_word  (sample_word),
-    .sample_line  (sample_line),
-    .sample_depth (sample_depth),
-    .sample_frame (sample_frame)
+    .core_clk           (core_clk),
+    .rst_n              (rst_n),
+    .iq_valid           (iq_valid),
+    .iq_first           (iq_first),
+    .iq_data            (iq_data),
+    .iq_nbr_data        (iq_nbr_data),
+    .load_allowed       (load_allowed),
+    .start_beat         (start_beat),
+    .sample_valid       (sample_valid),
+    .sample_data        (sample_data),
+    .sample_odd         (sample_odd),
+    .sample_word        (sample_word),
+    .sample_line        (sample_line),
+    .sample_depth       (sample_depth),
+    .sample_first_frame (sample_first_frame)
   );
 
   // ===========================================================================
@@ -63,25 +63,23 @@ module slice_front
   logic signed [PROD_W-1:0] prod_q;
   logic [2:0]               prod_line;
   logic [6:0]               prod_depth;
-  logic [5:0]               prod_frame;
 
   slice_acor u_acor (
-    .fe_clk       (fe_clk),
-    .rst_n        (rst_n),
-    .start        (start_beat),
-    .sample_valid (sample_valid),
-    .sample_data  (sample_data),
-    .sample_odd   (sample_odd),
-    .sample_word  (sample_word),
-    .sample_line  (sample_line),
-    .sample_depth (sample_depth),
-    .sample_frame (sample_frame),
-    .prod_valid   (prod_valid),
-    .prod_i       (prod_i),
-    .prod_q       (prod_q),
-    .prod_line    (prod_line),
-    .prod_depth   (prod_depth),
-    .prod_frame   (prod_frame)
+    .fe_clk             (fe_clk),
+    .rst_n              (rst_n),
+    .start              (start_beat),
+    .sample_valid       (sample_valid),
+    .sample_data        (sample_data),
+    .sample_odd         (sample_odd),
+    .sample_word        (sample_word),
+    .sample_line        (sample_line),
+    .sample_depth       (sample_depth),
+    .sample_first_frame (sample_first_frame),
+    .prod_valid         (prod_valid),
+    .prod_i             (prod_i),
+    .prod_q             (prod_q),
+    .prod_line          (prod_line),
+    .prod_depth         (prod_depth)
   );
 
   // ===========================================================================
@@ -91,9 +89,6 @@ module slice_front
   logic                     bin_valid;
   logic signed [KSUM_W-1:0] bin_i;
   logic signed [KSUM_W-1:0] bin_q;
-  logic [6:0]               bin_pixel;
-  logic [5:0]               bin_frame;
-  logic                     bin_last;
 
   slice_kernel u_kernel (
     .fe_clk     (fe_clk),
@@ -104,13 +99,9 @@ module slice_front
     .prod_q     (prod_q),
     .prod_line  (prod_line),
     .prod_depth (prod_depth),
-    .prod_frame (prod_frame),
     .bin_valid  (bin_valid),
     .bin_i      (bin_i),
-    .bin_q      (bin_q),
-    .bin_pixel  (bin_pixel),
-    .bin_frame  (bin_frame),
-    .bin_last   (bin_last)
+    .bin_q      (bin_q)
   );
 
   // ===========================================================================
@@ -121,9 +112,6 @@ module slice_front
   logic signed [PHASE_W-1:0] disp_phase;
   logic [MAG_W-1:0]          disp_magnitude;
   logic [EXP_W-1:0]          disp_exponent;
-  logic [6:0]                disp_pixel;
-  logic [5:0]                disp_frame;
-  logic                      disp_last;
 
   slice_cordic u_cordic (
     .fe_clk         (fe_clk),
@@ -132,16 +120,10 @@ module slice_front
     .bin_valid      (bin_valid),
     .bin_i          (bin_i),
     .bin_q          (bin_q),
-    .bin_pixel      (bin_pixel),
-    .bin_frame      (bin_frame),
-    .bin_last       (bin_last),
     .disp_valid     (disp_valid),
     .disp_phase     (disp_phase),
     .disp_magnitude (disp_magnitude),
-    .disp_exponent  (disp_exponent),
-    .disp_pixel     (disp_pixel),
-    .disp_frame     (disp_frame),
-    .disp_last      (disp_last)
+    .disp_exponent  (disp_exponent)
   );
 
   // ===========================================================================
@@ -156,9 +138,6 @@ module slice_front
     .disp_phase     (disp_phase),
     .disp_magnitude (disp_magnitude),
     .disp_exponent  (disp_exponent),
-    .disp_pixel     (disp_pixel),
-    .disp_frame     (disp_frame),
-    .disp_last      (disp_last),
     .load_done      (load_done),
     .ens_ce         (ens_ce),
     .ens_we         (ens_we),

@@ -13,13 +13,9 @@ module slice_kernel
   input  logic signed [PROD_W-1:0] prod_q,
   input  logic [2:0]               prod_line,
   input  logic [6:0]               prod_depth,
-  input  logic [5:0]               prod_frame,
   output logic                     bin_valid,
   output logic signed [KSUM_W-1:0] bin_i,
-  output logic signed [KSUM_W-1:0] bin_q,
-  output logic [6:0]               bin_pixel,
-  output logic [5:0]               bin_frame,
-  output logic                     bin_last
+  output logic signed [KSUM_W-1:0] bin_q
 );
 
   // ===========================================================================
@@ -38,10 +34,9 @@ module slice_kernel
   logic       second_done;
   logic [1:0] use_parity;
   logic [1:0] load_parity;
-  logic       neighbour;
   logic       done;
-  logic [4:0] done_bin;
-  logic [6:0] done_pixel;
+  logic       done_parity;
+  logic       swap;
 
   assign quad           = prod_depth[6:2];
   assign primary_parity = quad[0];
@@ -50,7 +45,6 @@ module slice_kernel
   assign second_present = prod_depth[1] ? (quad != 5'(BINS - 1)) : (quad != 5'd0);
   assign second_load    = prod_depth[1:0] == 2'd2;
   assign second_done    = (prod_depth[1:0] == 2'd1) && (quad != 5'd0);
-  assign neighbour      = prod_line[2];
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
@@ -64,34 +58,57 @@ module slice_kernel
     end
   end
 
-  // One bin completes at most, on depth 4b + 5 or on the last depth
-  assign done       = second_done | last_depth;
-  assign done_bin   = last_depth ? 5'(BINS - 1) : quad - 5'd1;
-  assign done_pixel = {prod_line, 4'd0} + {1'b0, prod_line, 3'd0} + {2'd0, done_bin};
+  // At most one bin completes: bin d/4 - 1 when d mod 4 is 1, or bin 23 on
+  // the last depth
+  assign done        = second_done | last_depth;
+  assign done_parity = last_depth | !primary_parity;
 
   // ===========================================================================
   // Accumulators
   // ===========================================================================
 
-  // Index [neighbour][parity]: lines 0 to 3 share the first set, and line 4
-  // has its own because it interleaves with line 0.
-  logic signed [KSUM_W-1:0] acc_i [2][2];
-  logic signed [KSUM_W-1:0] acc_q [2][2];
-  logic signed [KSUM_W-1:0] sum_i [2];
-  logic signed [KSUM_W-1:0] sum_q [2];
+  // Lines 0 and 4 alternate sample by sample, so every sample of either line
+  // swaps the current and the other accumulator set. The adder then always
+  // takes the current set, and no line select sits in front of it.
+  logic signed [KSUM_W-1:0] current_i [2];
+  logic signed [KSUM_W-1:0] current_q [2];
+  logic signed [KSUM_W-1:0] other_i   [2];
+  logic signed [KSUM_W-1:0] other_q   [2];
+  logic signed [KSUM_W-1:0] sum_i     [2];
+  logic signed [KSUM_W-1:0] sum_q     [2];
+  logic signed [KSUM_W-1:0] value_i   [2];
+  logic signed [KSUM_W-1:0] value_q   [2];
 
+  assign swap = (prod_line == 3'd0) || (prod_line == 3'd4);
+
+  // A bin starts with a load, so no accumulator needs a clear
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      sum_i[parity] = (load_parity[parity] ? '0 : acc_i[neighbour][parity]) + KSUM_W'(prod_i);
-      sum_q[parity] = (load_parity[parity] ? '0 : acc_q[neighbour][parity]) + KSUM_W'(prod_q);
+      sum_i[parity] = current_i[parity] + KSUM_W'(prod_i);
+      sum_q[parity] = current_q[parity] + KSUM_W'(prod_q);
+      if (!use_parity[parity]) begin
+        value_i[parity] = current_i[parity];
+        value_q[parity] = current_q[parity];
+      end else if (load_parity[parity]) begin
+        value_i[parity] = KSUM_W'(prod_i);
+        value_q[parity] = KSUM_W'(prod_q);
+      end else begin
+        value_i[parity] = sum_i[parity];
+        value_q[parity] = sum_q[parity];
+      end
     end
   end
 
   always_ff @(posedge fe_clk) begin
     for (int parity = 0; parity < 2; parity++) begin
-      if (prod_valid && use_parity[parity]) begin
-        acc_i[neighbour][parity] <= sum_i[parity];
-        acc_q[neighbour][parity] <= sum_q[parity];
+      if (prod_valid && swap) begin
+        current_i[parity] <= other_i[parity];
+        current_q[parity] <= other_q[parity];
+        other_i[parity]   <= value_i[parity];
+        other_q[parity]   <= value_q[parity];
+      end else if (prod_valid) begin
+        current_i[parity] <= value_i[parity];
+        current_q[parity] <= value_q[parity];
       end
     end
   end
@@ -109,11 +126,8 @@ module slice_kernel
   end
 
   always_ff @(posedge fe_clk) begin
-    bin_i     <= sum_i[done_bin[0]];
-    bin_q     <= sum_q[done_bin[0]];
-    bin_pixel <= done_pixel;
-    bin_frame <= prod_frame;
-    bin_last  <= (prod_line == 3'd3) && last_depth && (prod_frame == 6'(FRAMES - 1));
+    bin_i <= sum_i[done_parity];
+    bin_q <= sum_q[done_parity];
   end
 
 endmodule

@@ -19,7 +19,7 @@ module slice_lane_in
   output logic [ADDR_W-1:0]   sample_word,
   output logic [2:0]          sample_line,
   output logic [6:0]          sample_depth,
-  output logic [5:0]          sample_frame
+  output logic                sample_first_frame
 );
 
   // ===========================================================================
@@ -97,10 +97,10 @@ module slice_lane_in
   // Previous-frame word of the beat's slot
   always_comb begin
     case (beat_line)
-      2'd0:    beat_word = {1'b0, beat_depth};
-      2'd1:    beat_word = 8'd96 + 8'(beat_depth[6:1]);
-      2'd2:    beat_word = 8'd144 + 8'(beat_depth[6:1]);
-      default: beat_word = 8'd192 + 8'(beat_depth[6:1]);
+      2'd0:    beat_word = 8'(beat_depth);
+      2'd1:    beat_word = 8'(DEPTHS) + 8'(beat_depth[6:1]);
+      2'd2:    beat_word = 8'(DEPTHS + DEPTHS / 2) + 8'(beat_depth[6:1]);
+      default: beat_word = 8'(2 * DEPTHS) + 8'(beat_depth[6:1]);
     endcase
   end
 
@@ -127,17 +127,22 @@ module slice_lane_in
 
   always_ff @(posedge core_clk) begin
     if (take) begin
-      sample_data    <= port_data;
-      sample_odd     <= (beat_line != 2'd0) & beat_depth[0];
-      sample_word    <= beat_word;
-      sample_line    <= {1'b0, beat_line};
-      sample_depth   <= beat_depth;
-      sample_frame   <= beat_frame;
-      neighbour_data <= port_nbr_data;
+      sample_data        <= port_data;
+      sample_odd         <= (beat_line != 2'd0) & beat_depth[0];
+      sample_word        <= beat_word;
+      sample_line        <= {1'b0, beat_line};
+      sample_depth       <= beat_depth;
+      sample_first_frame <= beat_frame == 6'd0;
     end else begin
-      sample_data    <= neighbour_data;
-      sample_odd     <= 1'b1;
-      sample_line    <= 3'd4;
+      sample_data        <= neighbour_data;
+      sample_odd         <= 1'b1;
+      sample_line        <= 3'd4;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take && (beat_line == 2'd0)) begin
+      neighbour_data <= port_nbr_data;
     end
   end
 

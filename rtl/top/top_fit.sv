@@ -50,6 +50,7 @@ module top_fit
   logic                share_end;
 
   logic                fit_clk;
+  logic                fit_busy;
   logic                fit_enable;
   logic                read_buffer;
   logic [2:0]          read_slice;
@@ -198,7 +199,8 @@ module top_fit
   // The gate also closes while a result waits for room in the queue, which
   // holds the whole datapath without enables. It is open during reset so
   // that the gated registers see it.
-  assign fit_enable = !rst_n | ((buffer_full != 2'b00 | regress_busy | window_valid | result_valid) & !result_hold);
+  assign fit_busy   = (buffer_full != 2'b00) | regress_busy | window_valid | result_valid;
+  assign fit_enable = !rst_n | (fit_busy & !result_hold);
 
   clock_gate u_fit_gate (
     .clk         (core_clk),

@@ -49,7 +49,9 @@ module top_speed_div
   logic [13:0]          root;
   logic [31:0]          square_sum;
   logic [31:0]          square_carry;
+  logic [3:0]           digit_square;
   logic [31:0]          square_shifted;
+  logic [31:0]          carry_shifted;
   logic [31:0]          square_cross_high;
   logic [31:0]          square_cross_low;
   logic [31:0]          square_level_sum;
@@ -76,7 +78,7 @@ module top_speed_div
   logic [47:0]          third_carry;
   logic [47:0]          fourth_sum;
   logic [47:0]          fourth_carry;
-  logic [24:0]          low_total;
+  logic                 low_overflow;
   logic                 low_carry;
   logic [23:0]          product_high;
   logic [15:0]          modulus;
@@ -112,8 +114,7 @@ module top_speed_div
   assign less_double       = {1'b0, partial_remainder} - 25'({window_slope, 1'b0});
   assign less_triple       = {1'b0, partial_remainder} - 25'(triple);
 
-  // Each remainder is chosen by two sign bits in two levels, which maps
-  // shorter than a priority chain.
+  // Remainder and digit from the three signs
   assign upper_remainder = less_triple[24] ? less_double[23:0] : less_triple[23:0];
   assign lower_remainder = less_single[24] ? partial_remainder : less_single[23:0];
   assign next_remainder  = less_double[24] ? lower_remainder : upper_remainder;
@@ -130,18 +131,18 @@ module top_speed_div
   // window.
   assign root_digit        = quotient[1:0];
   assign root              = quotient[15:2];
-  assign square_shifted    = {square_sum[27:0], root_digit[1] & root_digit[0], root_digit[1] & !root_digit[0], 1'b0, root_digit[0]};
+  assign digit_square      = {root_digit[1] & root_digit[0], root_digit[1] & !root_digit[0], 1'b0, root_digit[0]};
+  assign square_shifted    = {square_sum[27:0], digit_square};
+  assign carry_shifted     = {square_carry[27:0], 4'b0000};
   assign square_cross_high = root_digit[1] ? 32'({root, 4'b0000}) : '0;
   assign square_cross_low  = root_digit[0] ? 32'({root, 3'b000}) : '0;
 
-  assign square_level_sum   = square_shifted ^ {square_carry[27:0], 4'b0000} ^ square_cross_high;
-  assign square_level_carry = ((square_shifted & {square_carry[27:0], 4'b0000})
-                             | (square_shifted & square_cross_high)
-                             | ({square_carry[27:0], 4'b0000} & square_cross_high)) << 1;
+  assign square_level_sum   = square_shifted ^ carry_shifted ^ square_cross_high;
+  assign square_level_carry = ((square_shifted & carry_shifted) | (square_shifted & square_cross_high) | (carry_shifted & square_cross_high)) << 1;
 
   always_ff @(posedge clk) begin
     if (phase == 4'd2) begin
-      square_sum   <= 32'({root_digit[1] & root_digit[0], root_digit[1] & !root_digit[0], 1'b0, root_digit[0]});
+      square_sum   <= 32'(digit_square);
       square_carry <= '0;
     end else if (phase != 4'd1) begin
       square_sum   <= square_level_sum ^ square_level_carry ^ square_cross_low;
@@ -221,12 +222,13 @@ module top_speed_div
     end
   end
 
-  // Carry propagate halves
-  assign low_total = {1'b0, product_sum[23:0]} + {1'b0, product_carry[23:0]};
+  // The lower halves carry out exactly when one exceeds the complement of
+  // the other.
+  assign low_overflow = (product_sum[23:0] > ~product_carry[23:0]);
 
   always_ff @(posedge clk) begin
     if (phase == 4'd6) begin
-      low_carry <= low_total[24];
+      low_carry <= low_overflow;
     end
     if (phase == 4'd7) begin
       product_high <= product_sum[47:24] + product_carry[47:24] + 24'(low_carry);
@@ -250,6 +252,7 @@ module top_speed_div
   always_ff @(posedge clk) begin
     if (rst_n && window_valid && phase != 4'd0 && !flat && !saturate) begin
       remainder_range : assert (remainder < window_slope);
+      remainder_width : assert (next_remainder[23:22] == 2'b00);
     end
   end
 
