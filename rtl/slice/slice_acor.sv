@@ -122,14 +122,23 @@ module slice_acor
   end
 
   // ===========================================================================
-  // Multiply stage
+  // Partial product stage
   // ===========================================================================
 
+  // Each 16x16 product is taken as two 16x8 halves of y, added in the sum
+  // stage, because a whole product does not fit one cycle at the slow corner.
+  localparam int HALF_W = IQ_W / 2;
+  localparam int PART_W = IQ_W + HALF_W + 1;
+
   logic                     mult_valid;
-  logic signed [2*IQ_W-1:0] mult_ii;
-  logic signed [2*IQ_W-1:0] mult_qq;
-  logic signed [2*IQ_W-1:0] mult_qi;
-  logic signed [2*IQ_W-1:0] mult_iq;
+  logic signed [PART_W-1:0] part_ii_high;
+  logic signed [PART_W-1:0] part_ii_low;
+  logic signed [PART_W-1:0] part_qq_high;
+  logic signed [PART_W-1:0] part_qq_low;
+  logic signed [PART_W-1:0] part_qi_high;
+  logic signed [PART_W-1:0] part_qi_low;
+  logic signed [PART_W-1:0] part_iq_high;
+  logic signed [PART_W-1:0] part_iq_low;
   logic [2:0]               mult_line;
   logic [6:0]               mult_depth;
 
@@ -142,17 +151,27 @@ module slice_acor
   end
 
   always_ff @(posedge fe_clk) begin
-    mult_ii    <= oper_x_i * oper_y_i;
-    mult_qq    <= oper_x_q * oper_y_q;
-    mult_qi    <= oper_x_q * oper_y_i;
-    mult_iq    <= oper_x_i * oper_y_q;
-    mult_line  <= oper_line;
-    mult_depth <= oper_depth;
+    part_ii_high <= PART_W'(oper_x_i * $signed(oper_y_i[IQ_W-1:HALF_W]));
+    part_ii_low  <= PART_W'(oper_x_i * $signed({1'b0, oper_y_i[HALF_W-1:0]}));
+    part_qq_high <= PART_W'(oper_x_q * $signed(oper_y_q[IQ_W-1:HALF_W]));
+    part_qq_low  <= PART_W'(oper_x_q * $signed({1'b0, oper_y_q[HALF_W-1:0]}));
+    part_qi_high <= PART_W'(oper_x_q * $signed(oper_y_i[IQ_W-1:HALF_W]));
+    part_qi_low  <= PART_W'(oper_x_q * $signed({1'b0, oper_y_i[HALF_W-1:0]}));
+    part_iq_high <= PART_W'(oper_x_i * $signed(oper_y_q[IQ_W-1:HALF_W]));
+    part_iq_low  <= PART_W'(oper_x_i * $signed({1'b0, oper_y_q[HALF_W-1:0]}));
+    mult_line    <= oper_line;
+    mult_depth   <= oper_depth;
   end
 
   // ===========================================================================
   // Sum stage
   // ===========================================================================
+
+  logic signed [PROD_W-1:0] sum_i_high;
+  logic signed [PROD_W-1:0] sum_q_high;
+
+  assign sum_i_high = PROD_W'(part_ii_high) + PROD_W'(part_qq_high);
+  assign sum_q_high = PROD_W'(part_qi_high) - PROD_W'(part_iq_high);
 
   always_ff @(posedge fe_clk) begin
     if (!rst_n || start) begin
@@ -163,8 +182,8 @@ module slice_acor
   end
 
   always_ff @(posedge fe_clk) begin
-    prod_i     <= PROD_W'(mult_ii) + PROD_W'(mult_qq);
-    prod_q     <= PROD_W'(mult_qi) - PROD_W'(mult_iq);
+    prod_i     <= (sum_i_high <<< HALF_W) + PROD_W'(part_ii_low) + PROD_W'(part_qq_low);
+    prod_q     <= (sum_q_high <<< HALF_W) + PROD_W'(part_qi_low) - PROD_W'(part_iq_low);
     prod_line  <= mult_line;
     prod_depth <= mult_depth;
   end
