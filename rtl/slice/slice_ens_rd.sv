@@ -33,6 +33,7 @@ module slice_ens_rd
   localparam logic [5:0] PHASE_DECIDE = 6'd59;
   localparam logic [5:0] PHASE_FETCH  = 6'd60;
   localparam logic [5:0] PHASE_FOLLOW = 6'd62;
+  localparam logic [5:0] PHASE_ARM    = 6'd62;
   localparam logic [5:0] PHASE_PRIMED = 6'd62;
   localparam logic [5:0] PHASE_TURN   = 6'd63;
   localparam logic [4:0] BIN_BEFORE   = 5'd31;
@@ -46,11 +47,14 @@ module slice_ens_rd
   logic [4:0]            bin;
   logic                  last_pass;
   logic                  pair_end;
+  logic                  bin_end;
   logic                  start_due;
   logic                  prime_due;
   logic                  follow_due;
   logic                  load_start;
   logic                  load_prime;
+  logic                  shift_a;
+  logic                  shift_b;
 
   logic                  fetch;
   logic                  fetch_follow;
@@ -77,6 +81,7 @@ module slice_ens_rd
 
   assign last_pass = (pass == LAST_PASS[1:0]);
   assign pair_end  = running & last_pass & (phase == PHASE_TURN);
+  assign bin_end   = running & last_pass & (pair == LAST_PAIR[1:0]) & (bin != LAST_BIN[4:0]);
 
   always_ff @(posedge be_clk) begin
     if (!rst_n) begin
@@ -85,19 +90,23 @@ module slice_ens_rd
       follow_due <= 1'b0;
       load_start <= 1'b0;
       load_prime <= 1'b0;
+      shift_a    <= 1'b1;
+      shift_b    <= 1'b1;
     end else begin
       if (phase == PHASE_DECIDE) begin
         start_due  <= room & (pending | (running & last_pass & (pair != LAST_PAIR[1:0])));
-        prime_due  <= running & last_pass & (pair == LAST_PAIR[1:0]) & (bin != LAST_BIN[4:0]);
-        follow_due <= running & last_pass & (pair == LAST_PAIR[1:0]) & (bin != LAST_BIN[4:0]) & room;
+        prime_due  <= bin_end;
+        follow_due <= bin_end & room;
       end else if (phase == PHASE_TURN) begin
         start_due  <= prime_due & follow_due;
         prime_due  <= 1'b0;
         follow_due <= 1'b0;
       end
 
-      load_start <= start_due & (phase == PHASE_TURN - 6'd1);
-      load_prime <= prime_due & (phase == PHASE_TURN - 6'd1);
+      load_start <= start_due & (phase == PHASE_ARM);
+      load_prime <= prime_due & (phase == PHASE_ARM);
+      shift_a    <= !(start_due & (phase == PHASE_ARM));
+      shift_b    <= !((start_due | prime_due) & (phase == PHASE_ARM));
     end
   end
 
@@ -189,18 +198,18 @@ module slice_ens_rd
   // Rounding
   // ---------------------------------------------------------------------------
 
+  // The rounding is the upper 12 bits plus a carry, with the saturation
+  // folded into the carry, so that the path from the macros stays short.
   function automatic logic [SERIES_W-1:0] round_sample(input logic [PHASE_W-1:0] value);
-    logic [SERIES_W:0] scaled;
-    scaled = {value[PHASE_W-1], value[PHASE_W-1:4]} + {{SERIES_W{1'b0}}, value[3]};
-    if (value == 16'h8000) begin
-      return 12'h800;
-    end else if (scaled == 13'h0800) begin
-      return 12'h7ff;
-    end else if (scaled == 13'h1800) begin
-      return 12'h801;
-    end else begin
-      return scaled[SERIES_W-1:0];
-    end
+    logic [SERIES_W-1:0] upper;
+    logic                top;
+    logic                bottom;
+    logic                carry;
+    upper  = value[PHASE_W-1:4];
+    top    = (upper == 12'h7ff);
+    bottom = (value[PHASE_W-1:3] == 13'h1000) & (value[2:0] != 3'd0);
+    carry  = (value[3] & !top) | bottom;
+    return upper + {{(SERIES_W-1){1'b0}}, carry};
   endfunction
 
   // The first read of a series waits one cycle in the staging register, and
@@ -219,7 +228,8 @@ module slice_ens_rd
   // ---------------------------------------------------------------------------
 
   // A prime loads ring B two steps before home, because two cycles pass
-  // before the start of pair 0 moves it into ring A.
+  // before the start of pair 0 moves it into ring A. Each source has its own
+  // registered select, so that a bit maps to one AND-OR cell.
 
   for (genvar f = 0; f < FRAMES; f++) begin : g_frame
     localparam int SAMPLE = 8 * (f / 16) + f % 8;
@@ -232,19 +242,11 @@ module slice_ens_rd
     end
 
     always_ff @(posedge be_clk) begin
-      if (load_prime) begin
-        ring_b[f] <= fetched[(f + PRIME_SHIFT) % FRAMES];
-      end else if (load_start) begin
-        ring_b[f] <= fetched[f];
-      end else begin
-        ring_b[f] <= ring_b[(f + 1) % FRAMES];
-      end
-
-      if (load_start) begin
-        ring_a[f] <= ring_b[(f + 1) % FRAMES];
-      end else begin
-        ring_a[f] <= ring_a[(f + 1) % FRAMES];
-      end
+      ring_b[f] <= (fetched[(f + PRIME_SHIFT) % FRAMES] & {SERIES_W{load_prime}})
+                   | (fetched[f] & {SERIES_W{load_start}})
+                   | (ring_b[(f + 1) % FRAMES] & {SERIES_W{shift_b}});
+      ring_a[f] <= (ring_b[(f + 1) % FRAMES] & {SERIES_W{load_start}})
+                   | (ring_a[(f + 1) % FRAMES] & {SERIES_W{shift_a}});
     end
 
     assign series_b[SERIES_W*f +: SERIES_W] = ring_b[f];
@@ -261,6 +263,7 @@ module slice_ens_rd
       assert (!(corr_start & (running | pending))) else $error("corr_start while correlating");
       assert (!(load_start & !(running | pending))) else $error("pair start while idle");
       assert (!(load_prime & !pair_end)) else $error("prime away from a pair end");
+      assert ((load_start + load_prime + shift_b) == 1) else $error("ring B select not one-hot");
     end
   end
 

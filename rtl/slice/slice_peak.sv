@@ -177,12 +177,10 @@ module slice_peak
   assign fits     = !trial[DIV_W+1];
 
   always_ff @(posedge be_clk) begin
-    if (finishing) begin
-      if (step == STEP_DIFF) begin
-        rise <= DIFF_W'(best) - DIFF_W'(left);
-        fall <= DIFF_W'(best) - DIFF_W'(right);
-      end
+    rise <= DIFF_W'(best) - DIFF_W'(left);
+    fall <= DIFF_W'(best) - DIFF_W'(right);
 
+    if (finishing) begin
       if (step == STEP_SPAN) begin
         divisor      <= DIV_W'(rise + fall);
         remainder    <= (rise >= fall) ? DIV_W'(rise - fall) : DIV_W'(fall - rise);
@@ -206,11 +204,6 @@ module slice_peak
         divisor   <= DIV_W'(energy_sum);
         low       <= '0;
       end
-
-      if (step == STEP_DONE) begin
-        push_word <= {quality, delay};
-        push_last <= final_pair;
-      end
     end
   end
 
@@ -229,7 +222,7 @@ module slice_peak
   end
 
   always_comb begin
-    if ((best <= 0) | silent) begin
+    if (best <= 0) begin
       quality = '0;
     end else if (quotient[QUAL_BITS-1]) begin
       quality = '1;
@@ -237,6 +230,11 @@ module slice_peak
       quality = quotient[QUAL_W-1:0];
     end
   end
+
+  // The result holds from the end of the sequence until the next pair's first
+  // sums arrive, long after the queue has taken it.
+  assign push_word = {quality, delay};
+  assign push_last = final_pair;
 
   // ---------------------------------------------------------------------------
   // Checks
