@@ -50,12 +50,13 @@
       "+test=stalls",
       "+test=edge",
       "+test=restart",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets",
-      "+test=ring_regs",
+      "+test=core_reset +verilator+rand+reset+2",
+      "+test=ring_reset +verilator+rand+reset+2",
+      "+test=both_resets +verilator+rand+reset+2",
+      "+test=ring_regs +verilator+rand+reset+2",
       "+test=config_crossing",
-      "+test=reset_in_transfer"
+      "+test=reset_in_transfer +verilator+rand+reset+2",
+      "+test=faint"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,11 +38,14 @@ watchdog                   ``swe_tb.sv``             ends a run with ``BENCH FAI
 A run is chosen with ``+test=NAME``. ``+seed=N`` (1 by default) changes the
 random choices, and ``+ring_phase_ns=T`` overrides the ring clock's phase.
 Every run begins by asserting both resets between clock edges, for 24
-``core_clk`` cycles and 9 ``ring_clk`` cycles. A run ends with ``BENCH PASS``
-when no check failed, and otherwise with ``BENCH FAIL`` and the number of
-errors. The first twelve result mismatches are printed with their index,
-the expected value and the value received. The bench writes no files, uses
-no DPI and overrides no parameters.
+``core_clk`` cycles and 9 ``ring_clk`` cycles. The sink and the ring monitor
+judge nothing before that reset, and the design's assertions are turned on
+when it ends, so a run may start from random register and memory values
+(``+verilator+rand+reset+2``). A run ends with ``BENCH PASS`` when no
+check failed, and otherwise with ``BENCH FAIL`` and the number of errors.
+The first twelve result mismatches are printed with their index, the
+expected value and the value received. The bench writes no files, uses no
+DPI and overrides no parameters.
 
 2 Test vectors
 ==============
@@ -60,6 +63,9 @@ Case        Content by bins
 ``edge``    a wave cut by frame 0, full-scale phase steps, steady motion under a wave toward
             line 0, a clipped wave with samples at -32768, and a silent lane 3
 ``random``  independent full-range samples
+``faint``   waves of 0.02 rad toward line 31 at one frame a line and toward line 0 at 1.5
+            frames a line, so that displacements are a few codes after the 12-bit rounding
+            and one code in any frame moves the delays
 ==========  ==============================================================================
 
 3 Checks made in every run
@@ -135,12 +141,19 @@ result. This allowance covers the transfer to the core (8 ring cycles and 8
 core cycles) and the time from a bin's start to its first result, which is
 within a few bins of correlation at 512 cycles each.
 
+The ``faint`` run writes K_MOD 0x9AC3 (39,619) alone. The modulus
+multiplier takes K_MOD four bits at a time, and the digits 9, A, C and 3
+give it the patterns that 503 (0x01F7) and 1509 (0x05E5) lack, such as bit 3
+without bit 2. With K_SPEED and SLOPE_FLOOR at their reset values every
+result is predicted.
+
 5 Runs
 ======
 
 The table lists the runs in the order of the sign-off configuration. The
-core cycles and CPU seconds were measured on the RTL at 0.888 ns. The ten
-runs take about 6 s together.
+core cycles and CPU seconds were measured on the RTL at 0.888 ns, one run
+at a time. The eleven runs take about 7.5 s together. The runs marked
+"random start" carry ``+verilator+rand+reset+2``.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +170,7 @@ runs take about 6 s together.
      - 1,200 results; ``FIGURE push_cycles N``, the cycles between the two
        start beats, fails above 43,500; status counters
      - specification 4.1, 4.5, 9; an ensemble right after a correlation
-     - 87,000, 0.9 s
+     - 87,000, 1.2 s
    * - ``stalls``
      - ``wave`` with 25 % bubbles and 60 % random ``res_ready``;
        ``res_ready`` held low for 20,000 cycles from the end of loading;
@@ -169,61 +182,64 @@ runs take about 6 s together.
      - interface description 3.1, 3.2, 3.3, 5 (``res_ready`` low during
        correlation, ``iq_valid`` while the slices correlate, read of a
        counter while it counts)
-     - 71,000, 0.7 s
+     - 71,000, 1.1 s
    * - ``edge``
      - ``edge`` with 5 % bubbles and 90 % random ``res_ready``
      - results exact
      - specification 3.4, 3.6, 3.8, 4.4
-     - 45,000, 0.4 s
+     - 45,000, 0.5 s
    * - ``restart``
      - 800 beats without ``iq_first`` while waiting; ``random`` restarted
-       by the start beat of ``wave`` at a random beat from 1,000 to 6,000
-     - only the results of ``wave``; RESTARTS = 1 and ENSEMBLES = 1 at every
+       by its own start beat at a random beat from 100 to 383, then by the
+       start beat of ``wave`` with no gap after a beat at depth 4b + 1 (b
+       from 1 to 23), from beat 1,157 to 6,141
+     - only the results of ``wave``; RESTARTS = 2 and ENSEMBLES = 1 at every
        slice; RESULTS, ENSEMBLES and the scale registers of the top
      - specification 3.10, 4.1; interface description 5 (``iq_first``
-       inside an ensemble, beat without ``iq_first`` while waiting)
-     - 47,000, 0.5 s
+       inside an ensemble, beat without ``iq_first`` while waiting); a
+       restart with a bin-completing sample in flight
+     - 50,000, 0.6 s
    * - ``core_reset``
-     - the other set written in three writes; core reset at minimum length
-       at a random beat from 500 to 3,000, and again after 110 results; the
-       next start beat offered during each reset
+     - random start; the other set written in three writes; core reset at
+       minimum length at a random beat from 500 to 3,000, and again after
+       110 results; the next start beat offered during each reset
      - start beat taken at edge 8 after each reset; scale registers read
        back after each reset; status counters 0 after the reset; final
        ensemble exact with the other set
      - specification 5.2, 6.2; interface description 5 (core reset during
        a transfer); core reset after an odd number of writes
-     - 80,000, 0.7 s
+     - 80,000, 0.9 s
    * - ``ring_reset``
-     - ``random``; the other set written during loading, then a ring reset
-       at minimum length with three packets in flight; a packet at release
-       edges 4 and 5 and one at edges 6 and 7; a second ring reset after
-       100 results
+     - random start; ``random``; the other set written during loading,
+       then a ring reset at minimum length with three packets in flight; a
+       packet at release edges 4 and 5 and one at edges 6 and 7; a second
+       ring reset after 100 results
      - packets in flight and the early packet never return; the packet at
        edge 6 returns the reset value; results exact at the reset values;
        RESULTS still counting after the ring reset
      - specification 5.2, 6.2; interface description 4.1, 5 (ring reset
        during a packet and during a transfer)
-     - 44,000, 0.4 s
+     - 44,000, 0.5 s
    * - ``both_resets``
-     - ``random`` with bubbles, back-pressure and random ring traffic to
-       every node, to listed and unlisted addresses; both resets together
-       at minimum length at a random beat from 500 to 12,000; ``edge``
-       offered during the resets
+     - random start; ``random`` with bubbles, back-pressure and random ring
+       traffic to every node, to listed and unlisted addresses; both resets
+       together at minimum length at a random beat from 500 to 12,000;
+       ``edge`` offered during the resets
      - start beat at edge 8; ring read at edge 6 returns the reset values;
        status counters 0; ``edge`` exact
      - specification 6.2; resets together from a random state
-     - 46,000, 0.4 s
+     - 46,000, 0.6 s
    * - ``ring_regs``
-     - every register of nodes 0 to 8, patterns 0x0000, 0xFFFF, 0xA5C3 and
-       0x5A3C; consecutive writes; read-only and unlisted addresses; nodes
-       9 to 15; packets that arrive with done set; a core reset of 300
-       cycles during ring traffic
+     - random start; every register of nodes 0 to 8, patterns 0x0000,
+       0xFFFF, 0xA5C3 and 0x5A3C; consecutive writes; read-only and unlisted
+       addresses; nodes 9 to 15; packets that arrive with done set; a core
+       reset of 300 cycles during ring traffic
      - ID values; read-back; error set with read data 0 and nothing
        changed; node field less 9 and done 0 past node 8; done packets
        untouched; the ring unaffected by the core reset
      - specification 5.1; interface description 4.1, 4.2, 5 (two writes in
        consecutive packets)
-     - 9,000, 0.04 s
+     - 9,000, 0.05 s
    * - ``config_crossing``
      - the other set written in four writes, then a core reset; ``wave``;
        after bin 1, three writes and a ring reset; once a bin has used the
@@ -233,18 +249,25 @@ runs take about 6 s together.
      - specification 5.2; interface description 4.2, 5 (ring write while
        the core uses a register); each reset after odd and even write
        counts
-     - 44,000, 0.4 s
+     - 44,000, 0.5 s
    * - ``reset_in_transfer``
-     - 90 ring resets at minimum length, 0 to 89 core cycles after the data
-       word of a K_SPEED write; 90 core resets at minimum length, 0 to 89
-       core cycles after a K_SPEED write, alternating the value and ending
-       on the other set; then ``random``
+     - random start; 90 ring resets at minimum length, 0 to 89 core cycles
+       after the data word of a K_SPEED write; 90 core resets at minimum
+       length, 0 to 89 core cycles after a K_SPEED write, alternating the
+       value and ending on the other set; then ``random``
      - after every ring reset a read at edge 6 returns 15750; after every
        core reset ``iq_ready`` rises at edge 8; every bin of ``random``
        uses the other set
      - interface description 5 (ring reset and core reset during a
        transfer to the core); specification 6.2
-     - 87,000, 0.6 s
+     - 87,000, 0.8 s
+   * - ``faint``
+     - K_MOD 0x9AC3 written; ``faint``, source always valid, sink always
+       ready
+     - results exact, every bin with K_MOD 0x9AC3; status counters
+     - specification 3.4, 3.6, 3.8, 4.4; one displacement code reaching
+       the results; the modulus multiplier's digit patterns
+     - 45,000, 0.5 s
 
 6 Readings of the interface description
 =======================================
@@ -281,3 +304,89 @@ and the top, the writer queue and the clock gates are judged only through
 the results. The change order's invalid samples are not in these cases.
 Periods other than 0.888 ns were run by hand only. The minimum correlation
 time of 12,288 cycles holds for every LAG_MACS from 4 to 10.
+
+8 Mutant survivors
+==================
+
+The last mutant check, on the RTL before the current revision, left seven
+of the 30 mutants of the main draw and three of the 20 control mutants. The
+table gives each by its number in ``mutants.csv`` and what now answers it.
+Each was reproduced on a copy of the current RTL, in the one instance the
+draw named, against the runs of section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - No.
+     - Mutant
+     - Answer
+   * - 4
+     - ``top_speed_div``: bit 10 of ``partial[1]`` inverted in
+       ``partial[1] & partial[3]``
+     - caught by ``faint``. The term differs when a digit of K_MOD has
+       bit 3 set, the square has bit 7 set, and bit 2 of the digit and bit
+       8 of the square are not both set. 503 and 1509 have bit 3 only in
+       their third digit, where the error is 2^15 of the product and seldom
+       reaches the modulus. Digit 9 of 0x9AC3 puts it at 2^23.
+   * - 6
+     - ``slice_acor``: ``!rst_n || start`` stuck at 0 for ``oper_valid``
+     - caught by ``restart``. The sample in the read stage at a restart
+       then goes on. At depth 4b + 1 (b of 1 to 23) or 95 it completes a
+       bin, and the extra bin moves every pixel of the new ensemble. The
+       last restart now follows such a beat; the old run's one restart
+       followed a depth that completes none.
+   * - 7
+     - ``slice_seq``: bit 3 of ``ensembles + 1`` stuck at 0
+     - not caught. ENSEMBLES reaches 8 only after eight correlations
+       since a core reset, at least 8 x (30,720 + 12,288) = 344,064 core
+       cycles, about 5 s of CPU. The runs reach 2.
+   * - 11
+     - ``slice_lag_mac``: bit 2 of ``{2'b00, op_frame} + lag`` stuck at 1
+       (product clear)
+     - none possible. The compare with 64 reads bits 7 and 6 of the sum
+       only.
+   * - 17
+     - ``slice_kernel``: ``prod_depth[4]`` stuck at 0 in
+       ``quad != 5'(BINS - 1)``
+     - none possible. Depths 94 and 95 then also load and add a bin 24
+       into the even accumulator. Bin 22 left it at depth 93, and the next
+       line loads it at depth 0 before it is read.
+   * - 25
+     - ``sram_256x64``: clock of the previous-frame macro inverted
+     - none in a zero-delay simulation. The macro then takes each access
+       half a cycle early. The access after a read is the write of the
+       same word, which returns the old word, or none, except at a restart,
+       whose sample is dropped. The fault shows only with delays.
+   * - 26
+     - ``slice_cordic``: ``y[12]`` stuck at 0 in ``x - (y >>> 5)``
+       (iteration 5)
+     - caught by ``faint``. x off by 128 turns some late iterations, which
+       moves the phase by a code of 16 bits or so. Only in ``faint`` do such
+       codes reach the delays through the 12-bit rounding. In the model, 19
+       of 31 random single-bit CORDIC mutants change ``faint``'s results,
+       against 16 for the other three cases together.
+   * - 95
+     - ``top_dly_collect``: reset value of ``last_seen`` inverted
+       (control)
+     - none possible. ``all_last`` is then high from the reset to a few
+       cycles after the first start beat, and the IQ schedule reads it only
+       while draining, a whole load after that start.
+   * - 97
+     - ``slice_acor``: ``!rst_n`` stuck at 0 for ``prod_valid``
+       (control)
+     - none for a core reset of two cycles or more. ``mult_valid`` is
+       reset and clears ``prod_valid`` one cycle later, and the kernel's
+       ``bin_valid`` is reset meanwhile.
+   * - 107
+     - ``top_ring_top``: copy condition of ``results_ring`` inverted
+       (control)
+     - none in a zero-delay simulation. RESULTS is then copied in every
+       ring cycle without a new request, so reads are fresher, and the
+       specification bounds only their age. Copying the holding register
+       while it may change is a crossing fault, which a zero-delay
+       simulation cannot show.
+
+Lost resets are answered by the random start of five runs. A lost reset of
+a slice's RESTARTS counter, for instance, fails those five and passes every
+run from zeros.

@@ -20,6 +20,7 @@ SPECKLE_RMS = FULL_SCALE / 8
 NOISE_RMS = SPECKLE_RMS / 100
 PULSE_PHASE = 3.0
 PULSE_WIDTH = 2.5
+FAINT_PHASE = 0.02
 
 FRAME = np.arange(model.FRAMES, dtype=float)[:, None, None]
 LINE = np.arange(model.LINES, dtype=float)[None, :, None]
@@ -141,6 +142,16 @@ def case_random(rng):
             rng.integers(-FULL_SCALE, FULL_SCALE, size=shape))
 
 
+def case_faint(rng):
+    # Waves of 0.02 rad leave displacements of a few codes after the 12-bit
+    # rounding, so that one code more or less in any frame moves the delays.
+    amplitude = speckle(rng, SPECKLE_RMS)
+    scale = FAINT_PHASE / PULSE_PHASE
+    phase = np.where(depths(0, 47), scale * pulse(12 + LINE), scale * pulse(56 - 1.5 * LINE))
+    field = amplitude * np.exp(1j * phase) + noise(rng, NOISE_RMS / 4)
+    return quantize(field)
+
+
 Case = collections.namedtuple("Case", ["name", "build", "seed", "regions"])
 
 CASES = [
@@ -164,6 +175,11 @@ CASES = [
     ]),
     Case("random", case_random, 3, [
         ("independent full-range samples", range(0, 24)),
+    ]),
+    Case("faint", case_faint, 4, [
+        ("faint wave toward line 31, 1 frame a line", range(0, 11)),
+        ("boundary, both faint waves", range(11, 13)),
+        ("faint wave toward line 0, 1.5 frames a line", range(13, 24)),
     ]),
 ]
 

@@ -16,10 +16,11 @@ module swe_tb;
   localparam int BINS              = 24;
   localparam int SLICES            = 8;
 
-  localparam int CASES             = 3;
+  localparam int CASES             = 4;
   localparam int CASE_WAVE         = 0;
   localparam int CASE_EDGE         = 1;
   localparam int CASE_RANDOM       = 2;
+  localparam int CASE_FAINT        = 3;
 
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 8;
@@ -46,6 +47,7 @@ module swe_tb;
   localparam int FLOOR_RESET       = 1024;
   localparam int K_SPEED_HALF      = 7875;
   localparam int K_MOD_OTHER       = 1509;
+  localparam int K_MOD_WIDE        = 'h9AC3;
   localparam longint SPEED_NUMER   = 64'd15750 * 64'd4096;
 
   localparam int SETTLE_CYCLES     = 2000;
@@ -170,9 +172,10 @@ module swe_tb;
 
   function automatic string case_name(int case_id);
     case (case_id)
-      CASE_WAVE: return "wave";
-      CASE_EDGE: return "edge";
-      default:   return "random";
+      CASE_WAVE:  return "wave";
+      CASE_EDGE:  return "edge";
+      CASE_FAINT: return "faint";
+      default:    return "random";
     endcase
   endfunction
 
@@ -280,6 +283,8 @@ module swe_tb;
   int           core_edge      = 0;
   int           ring_edge_rel  = 0;
   longint       ring_edge      = 0;
+  bit           core_reset_seen = 1'b0;
+  bit           ring_reset_seen = 1'b0;
 
   task automatic run_core_clock();
     forever begin
@@ -363,7 +368,9 @@ module swe_tb;
     while (!(ring_rst_n && ring_edge_rel >= RING_FIRST_EDGE)) @(negedge ring_clk);
   endtask
 
-  // Start of every run: both domains at least at their minimum reset length
+  // Start of every run: both domains at least at their minimum reset length.
+  // The design's assertions wait for it, because a run may start from random
+  // register values (+verilator+rand+reset+2).
   task automatic initial_reset();
     repeat (3) @(posedge ring_clk);
     ring_safe_point();
@@ -371,6 +378,7 @@ module swe_tb;
       core_reset_pulse(CORE_RESET_CYCLES + 8);
       ring_reset_pulse(RING_RESET_CYCLES + 1);
     join
+    $asserton;
   endtask
 
   // ===========================================================================
@@ -390,10 +398,12 @@ module swe_tb;
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
-    if (!core_rst_n)
-      core_edge = 0;
-    else if (core_edge < 1000000)
+    if (!core_rst_n) begin
+      core_edge       = 0;
+      core_reset_seen = 1'b1;
+    end else if (core_edge < 1000000) begin
       core_edge = core_edge + 1;
+    end
 
     if (core_rst_n && iq_valid && iq_ready) begin
       if (iq_first) begin
@@ -561,7 +571,8 @@ module swe_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (core_rst_n && res_valid && res_ready)
+    // Outputs are judged once the first reset has acted
+    if (core_reset_seen && core_rst_n && res_valid && res_ready)
       take_result(res_data, res_last);
     res_ready <= !snk_hold && (next_random(sink_rng) % 100) < snk_ready_pct;
   end
@@ -788,15 +799,17 @@ module swe_tb;
     // A word launched before the reset may still show at its first edge
     reset_edge_one = !ring_rst_n && ring_edge_rel != 0;
     ring_edge++;
-    if (!ring_rst_n)
-      ring_edge_rel = 0;
-    else if (ring_edge_rel < 1000000)
+    if (!ring_rst_n) begin
+      ring_edge_rel   = 0;
+      ring_reset_seen = 1'b1;
+    end else if (ring_edge_rel < 1000000) begin
       ring_edge_rel++;
+    end
     count_at_edge[ring_edge % 64] = dut_results;
 
     if (ring_in_valid)
       ring_word_taken(ring_in_data);
-    if (!reset_edge_one)
+    if (ring_reset_seen && !reset_edge_one)
       ring_check_output();
 
     if (tx_second) begin
@@ -974,9 +987,12 @@ module swe_tb;
     check_status(1, 0, WORD_EXACT);
   endtask
 
-  // Beats without iq_first are dropped, and iq_first inside an ensemble restarts it
+  // Beats without iq_first are dropped, and iq_first inside an ensemble restarts it.
+  // The last restart follows a beat at depth 4b + 1 with no gap, so the
+  // sample of that beat, which completes a bin, is still in the slices.
   task automatic test_restart();
-    int restart_beat;
+    int first_restart;
+    int last_restart;
 
     load_case(CASE_WAVE);
     load_case(CASE_RANDOM);
@@ -989,18 +1005,20 @@ module swe_tb;
     wait_source_done();
     wait_core(20);
 
-    restart_beat = test_range(1000, 6000);
-    $display("restart at beat %0d", restart_beat);
+    first_restart = test_range(100, 383);
+    last_restart  = 384 * test_range(3, 15) + 96 * test_range(0, 3) + 4 * test_range(1, 23) + 2;
+    $display("restarts at beat %0d and after beat %0d", first_restart, last_restart - 1);
     expect_ensemble(CASE_WAVE);
     @(negedge core_clk);
     source_ensemble(CASE_RANDOM);
-    while (src_next < restart_beat) @(negedge core_clk);
-    source_ensemble(CASE_WAVE);
+    while (src_next < first_restart) @(negedge core_clk);
+    source_set(CASE_RANDOM, 0, last_restart, 1'b1);
+    src_queue.push_back(CASE_WAVE);
     wait_results(RESULTS);
 
-    if (start_cycles.size() != 2)
-      report_error($sformatf("%0d start beats taken, expected 2", start_cycles.size()));
-    check_status(1, 1, WORD_EXACT);
+    if (start_cycles.size() != 3)
+      report_error($sformatf("%0d start beats taken, expected 3", start_cycles.size()));
+    check_status(1, 2, WORD_EXACT);
     ring_read_scale();
     ring_idle();
   endtask
@@ -1138,6 +1156,29 @@ module swe_tb;
 
     wait_results(RESULTS);
     check_status(1, 0, WORD_EXACT);
+  endtask
+
+  // Displacements of a few codes, where one code in any frame moves the
+  // results, at a modulus scale with digits 9, A, C and 3
+  task automatic test_faint();
+    load_case(CASE_FAINT);
+    start_watchdog(70000);
+    initial_reset();
+    wait_ring_released();
+
+    ring_write(NODE_TOP, ADDR_K_MOD, K_MOD_WIDE);
+    ring_idle();
+    expect_ensemble(CASE_FAINT);
+    @(negedge core_clk);
+    source_ensemble(CASE_FAINT);
+    wait_results(RESULTS);
+    for (int b = 0; b < BINS; b++)
+      if (bin_entry[b] != hist_cycle.size() - 1)
+        report_error($sformatf("bin %0d did not use the written K_MOD", b));
+
+    check_status(1, 0, WORD_EXACT);
+    ring_read_scale();
+    ring_idle();
   endtask
 
   logic [15:0] pattern_list [4]  = '{16'h0000, 16'hFFFF, 16'hA5C3, 16'h5A3C};
@@ -1364,6 +1405,7 @@ module swe_tb;
   endtask
 
   initial begin : main
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1402,6 +1444,7 @@ module swe_tb;
       "ring_regs":         test_ring_regs();
       "config_crossing":   test_config_crossing();
       "reset_in_transfer": test_reset_in_transfer();
+      "faint":             test_faint();
       default:             fail_now({"unknown test '", test_name, "'"});
     endcase
 
