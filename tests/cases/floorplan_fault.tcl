@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------------------
+# floorplan_fault.tcl : deliberate floorplan faults for the target check
+# ------------------------------------------------------------------------------
+
+# Turns the lower west ensemble macro to R0, which puts its read bank at the
+# south end, and moves one IQ pin to the north edge.
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[string match *u_ens_ram0* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+  }
+}
+
+set die [$block getDieArea]
+foreach bpin [[$block findBTerm {iq_data[0]}] getBPins] {
+  foreach box [$bpin getBoxes] {
+    set layer  [$box getTechLayer]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x      [$box xMin]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+  }
+}
+
+write_db $::env(FAULT_ODB)
