@@ -556,6 +556,22 @@ macro input hold (typical view only)      63 ps with derate and uncertainty
 clock slew at flip-flops (typical)        60 ps
 ========================================  ==========================================
 
+The slice's own port budgets follow from its registered boundary. Every
+slice port has a register next to its pin, and so has the top on the other
+side, with at most 20 um of wire between them. The table gives the budgets
+that the slice's constraints and sign-off configuration use.
+
+==========================  ===============  ===============  =====================================
+Ports                       Input delay      Output delay     Reason
+==========================  ===============  ===============  =====================================
+core_clk ports, ``func``    20 to 400 ps     0 to 400 ps      half the period each side, less margin
+ring_clk ports, ``func``    20 ps to 4 ns    0 to 4 ns        half the ring period, as at the top
+every port, ``shift``       20 ps to 2 ns    0 to 2 ns        as at the top
+==========================  ===============  ===============  =====================================
+
+The least input delay of 20 ps is the fast corner's clock-to-output of the
+top's launching register, so the slice sees its own boundary hold paths.
+
 9 Throughput
 ============
 

@@ -27,3 +27,28 @@ sdc  = ["constraints/swe_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/swe_slice_shift.sdc"]
+
+# Slice port budgets, derived in the specification (section 8.3). The ring
+# entry comes first because a later entry may only tighten the one for "*".
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.02, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.02, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.02, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

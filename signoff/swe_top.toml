@@ -28,3 +28,9 @@ sdc  = ["constraints/swe_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/swe_top_shift.sdc"]
+
+# Hardened slice, by the views of its placed database until it is routed
+[[macro]]
+name = "swe_slice"
+lef  = "build/flow/swe_slice/views/swe_slice.lef"
+lib  = { slow = "build/flow/swe_slice/views/swe_slice_slow.lib", fast = "build/flow/swe_slice/views/swe_slice_fast.lib" }

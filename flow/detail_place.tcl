@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------------------
+# detail_place.tcl : timing repair and legal placement
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+load_stage $::env(RESULTS_DIR)/3_1_global_place.odb $::env(SDC_FILE)
+
+estimate_parasitics -placement
+
+# Electrical repair, then setup at the slow corner with ideal clocks. Hold
+# waits for the clock tree.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New buffers to the supplies
+global_connect
+
+estimate_parasitics -placement
+report_stage "placed"
+
+report_checks -scenes slow -path_delay max -group_path_count 10 -format end
+report_checks -scenes slow -path_delay max -fields {slew capacitance fanout} -digits 1
+report_checks -scenes fast -path_delay min -digits 1
+
+write_db $::env(RESULTS_DIR)/3_place.odb

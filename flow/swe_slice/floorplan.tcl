@@ -1,0 +1,249 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl : slice outline, macros, pins, keep-outs, taps and grid
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+load_stage $::env(RESULTS_DIR)/1_synth.odb $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set site_width 0.054
+set row_height 0.270
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+# Netlist area
+set synth_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set synth_area [expr {$synth_area + $area}]
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flop_count
+  }
+}
+
+# Scan flops are one site wider than the plain ones.
+set scan_growth [expr {$flop_count * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
+
+# The macro columns set the height: two 84 um macros on their track steps
+# reach 170.4 um, and 2.4 um above them carry the north pins' rows. The width
+# follows from the utilization. Repair buffers and the clock tree are taken
+# as 10 % of the scan netlist. Taps come one every 50 um of row, checkered,
+# plus two end caps a row; the width that they depend on is taken from a
+# first pass without them.
+set repair_allowance 0.10
+set utilization      0.52
+set rows             640
+set core_height      [expr {$rows * $row_height}]
+set logic_area       [expr {($synth_area + $scan_growth) * (1 + $repair_allowance)}]
+set first_width      [expr {($macro_area + $logic_area / $utilization) / $core_height}]
+set tap_area         [expr {$rows * ($first_width / 50.0 + 2) * [master_area TAPCELL_ASAP7_75t_L]}]
+set cell_area        [expr {$logic_area + $tap_area}]
+
+set core_area  [expr {$macro_area + $cell_area / $utilization}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+puts [format "Outline: synthesized %.0f um2 with %d flops, scan %.0f, taps %.0f, planned cells %.0f um2" \
+        $synth_area $flop_count $scan_growth $tap_area $cell_area]
+puts [format "Outline: macros %.0f um2, core %.0f um2, %.3f x %.3f um" \
+        $macro_area $core_area $core_width $core_height]
+
+# Two rows of margin at the north and south edges keep the outer rails' vias
+# inside the die.
+set core_margin [expr {2 * $row_height}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -die_area  [list 0 0 $core_width $die_height] \
+                     -core_area [list 0 $core_margin $core_width [expr {$core_height + $core_margin}]] \
+                     -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+# Each macro is found by its master and told apart by its instance path.
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $master matching $pattern: found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Lower-left corner in um, snapped down to the site grid. A macro's M4 pins
+# lie on the M4 tracks (48 nm pitch) when its corner is on a 2.16 um step, or
+# 1.08 um off that step where the macro is flipped upside down.
+proc place_memory {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro %-36s %-4s at %8.3f %8.3f" [$inst getName] $orient \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+set ens_ram0 [find_macro fakeram_256x128 *u_ens_ram0*]
+set ens_ram1 [find_macro fakeram_256x128 *u_ens_ram1*]
+set ens_ram2 [find_macro fakeram_256x128 *u_ens_ram2*]
+set ens_ram3 [find_macro fakeram_256x128 *u_ens_ram3*]
+set prev_ram [find_macro fakeram_256x64  *u_prev_ram*]
+
+set ens_width  16.720
+set prev_width 16.720
+set east_x     [expr {$core_width - $ens_width}]
+set lower_y    1.080
+set upper_y    86.400
+
+# Ensemble columns, read banks towards mid-height
+place_memory $ens_ram0 0       $lower_y R180
+place_memory $ens_ram1 0       $upper_y MY
+place_memory $ens_ram3 $east_x $lower_y MX
+place_memory $ens_ram2 $east_x $upper_y R0
+
+# Previous frame, above the port registers, pins facing east
+set prev_x [expr {($core_width - $prev_width) / 2}]
+set prev_y 4.320
+place_memory $prev_ram $prev_x $prev_y MY
+
+# ==============================================================================
+# Keep-outs
+# ==============================================================================
+
+# Rows stop 1.08 um from a macro. In front of the pin edges a further 2.7 um
+# is kept from global placement, room for five hold buffers an input at half
+# density. Legalization may still use it.
+set halo_x      1.080
+set halo_y      0.540
+set pin_keepout 2.700
+
+proc soft_blockage {x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+                  [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                  [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+}
+
+foreach inst [list $ens_ram0 $ens_ram1 $ens_ram2 $ens_ram3 $prev_ram] {
+  set box [$inst getBBox]
+  set x1  [expr {[$box xMin] / double($dbu)}]
+  set x2  [expr {[$box xMax] / double($dbu)}]
+  set y1  [expr {[$box yMin] / double($dbu)}]
+  set y2  [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] in {R0 MX}} {
+    soft_blockage [expr {$x1 - $halo_x - $pin_keepout}] $y1 [expr {$x1 - $halo_x}] $y2
+  } else {
+    soft_blockage [expr {$x2 + $halo_x}] $y1 [expr {$x2 + $halo_x + $pin_keepout}] $y2
+  }
+}
+
+# ==============================================================================
+# Taps
+# ==============================================================================
+
+tapcell -distance 25 \
+        -tapcell_master TAPCELL_ASAP7_75t_L \
+        -endcap_master  TAPCELL_ASAP7_75t_L \
+        -halo_width_x   $halo_x \
+        -halo_width_y   $halo_y
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+# The grid has no M4 straps, so the macros' pin edges stay open. The M5
+# pattern is also kept clear by the pins.
+set m5_width   0.120
+set m5_spacing 0.072
+set m5_pitch   5.400
+set m5_offset  0.300
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid, pins on M6 for the top
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+                -pitch $m5_pitch -offset $m5_offset -extend_to_boundary
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 \
+                -pitch 5.400 -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macros, M4 supply pins to the M5 straps above them
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+                -cells {fakeram_256x128 fakeram_256x64} -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/pins.tcl
+
+# South: scan in at the west end, own lane, clocks and resets in the middle,
+# neighbour lane, scan out at the east end
+set south_pins [concat [bus scan_in 5] scan_en [bus iq_data 32] iq_valid iq_first \
+                  core_rst_n core_clk ring_clk ring_rst_n [bus iq_nbr_data 32] [bus scan_out 5]]
+set south_span [expr {[llength $south_pins] * $pin_pitch + 3.0}]
+place_pin_row $south_pins south [expr {($core_width - $south_span) / 2}]
+
+# North: ring entry over the west column, delays in the middle, ring exit over
+# the east column
+set ring_in_pins  [concat ring_in_valid [bus ring_in_data 16]]
+set ring_out_pins [concat ring_out_valid [bus ring_out_data 16]]
+set dly_pins      [concat dly_ready dly_valid dly_last [bus dly_data 24]]
+set dly_span      [expr {[llength $dly_pins] * $pin_pitch + 2.0}]
+place_pin_row $ring_in_pins  north 1.0
+place_pin_row $dly_pins      north [expr {($core_width - $dly_span) / 2}]
+place_pin_row $ring_out_pins north [expr {$core_width - 1.0 - [llength $ring_out_pins] * $pin_pitch - 1.0}]
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins left unplaced: $unplaced"
+}
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $::env(RESULTS_DIR)/2_floorplan.odb

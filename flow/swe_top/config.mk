@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------------------
+# config.mk : top settings for synthesis and the OpenROAD stages
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = swe_top
+export DESIGN_NICKNAME = swe_top
+export PLATFORM        = asap7
+
+# Sources, the slice by its views
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/swe_pkg.sv \
+                       $(filter-out %/swe_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/swe_top_func.sdc
+
+SLICE_VIEWS           ?= $(PROJECT_ROOT)/build/flow/swe_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/swe_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/swe_slice_slow.lib
+
+# Synthesis, as for the slice
+# Flops and clock buffers take the first threshold named.
+export ASAP7_USE_VT           = LVT RVT
+export CORNER                 = WC
+export ABC_CLOCK_PERIOD_IN_PS = 888
+export SYNTH_ARGS            ?= -noabc -booth
+export ABC_AREA              ?= 1
+export ADDER_MAP_FILE        :=
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_HDL_FRONTEND     = slang
+
+# Corners for repair, slice views in both
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/swe_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/swe_slice_fast.lib
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY      = 0.60
+export SETUP_SLACK_MARGIN = 0
