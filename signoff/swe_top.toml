@@ -33,4 +33,4 @@ sdc  = ["constraints/swe_top_shift.sdc"]
 [[macro]]
 name = "swe_slice"
 lef  = "build/flow/swe_slice/views/swe_slice.lef"
-lib  = { slow = "build/flow/swe_slice/views/swe_slice_slow.lib", fast = "build/flow/swe_slice/views/swe_slice_fast.lib" }
+lib  = { slow = "build/flow/swe_slice/views/swe_slice_slow.lib", typical = "build/flow/swe_slice/views/swe_slice_typical.lib", fast = "build/flow/swe_slice/views/swe_slice_fast.lib" }
