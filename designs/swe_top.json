@@ -63,7 +63,8 @@
   "model": "model/swe_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "swe_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -25,6 +25,10 @@ export SYNTH_ARGS            ?= -noabc -booth
 export ABC_AREA              ?= 1
 export ADDER_MAP_FILE        :=
 export SYNTH_HIERARCHICAL     = 0
+
+# Per-lane and per-column copies are equal registers, which flat synthesis
+# would merge into one driver for the whole block. Their modules are kept.
+export SYNTH_KEEP_MODULES     = top_iq_lane top_rst_pipe
 export SYNTH_HDL_FRONTEND     = slang
 
 # Corners for repair, slice views in both

@@ -45,20 +45,23 @@ module top_rst_sync
   // the stages can be spread along the block. Stage 3 goes to the slice, which
   // adds its own stage 4, and stage 4 here resets the top's logic in the same
   // column on the same edge.
-  for (genvar k = 0; k <= SLICES; k++) begin : g_core
-    logic [3:0] stage;
-
-    always_ff @(posedge core_clk) begin
-      stage <= {stage[2:0], core_rst_n_sync};
-    end
-
-    if (k < SLICES) begin : g_column
-      assign core_rst_n_slice[k]  = stage[2];
-      assign core_rst_n_column[k] = stage[3];
-    end else begin : g_west
-      assign core_rst_n_west = stage[3];
-    end
+  // Each pipeline is a module of its own, which synthesis keeps, because
+  // merging the equal registers would leave one pipeline driving the block.
+  for (genvar k = 0; k < SLICES; k++) begin : g_core
+    top_rst_pipe u_pipe (
+      .core_clk     (core_clk),
+      .rst_n_sync   (core_rst_n_sync),
+      .rst_n_slice  (core_rst_n_slice[k]),
+      .rst_n_column (core_rst_n_column[k])
+    );
   end
+
+  top_rst_pipe u_west_pipe (
+    .core_clk     (core_clk),
+    .rst_n_sync   (core_rst_n_sync),
+    .rst_n_slice  (),
+    .rst_n_column (core_rst_n_west)
+  );
 
   // ===========================================================================
   // Ring pipeline
