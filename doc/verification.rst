@@ -390,3 +390,38 @@ draw named, against the runs of section 5.
 Lost resets are answered by the random start of five runs. A lost reset of
 a slice's RESTARTS counter, for instance, fails those five and passes every
 run from zeros.
+
+The mutant check on the current revision (commit "Bench: faint-wave case,
+random start states, two restarts") caught 27 of 30 in the main draw and
+17 of 20 in the control draw, both above their bars. The table lists its
+survivors, which stay open as weaknesses of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - No.
+     - Mutant
+     - Reading
+   * - 6
+     - ``slice_ring_node``: ``status_ensembles[7]`` stuck at 0
+     - the ENSEMBLES copy reaches 128 only after 128 correlations; the
+       runs reach 2
+   * - 25
+     - ``sram_256x64``: clock of the previous-frame macro inverted
+     - as number 25 above, seen only with delays
+   * - 26
+     - ``slice_cordic``: ``rounded[11]`` inverted in the clamp compare
+       ``rounded < -PHASE_MAX``
+     - the negative clamp can never fire (the least angle after rounding
+       is exactly -32767), so only a value near the bound shows it; not
+       reached by any case
+   * - 96
+     - ``slice_peak``: ``scan_tail`` inverted
+     - not analysed yet
+   * - 97
+     - ``top_dly_collect``: reset value of ``last_seen`` inverted
+     - as number 95 above
+   * - 106
+     - ``top_ring_top``: status request condition inverted
+     - as number 107 above

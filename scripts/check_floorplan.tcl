@@ -277,6 +277,24 @@ if {$level eq "swe_slice"} {
 }
 
 # ==============================================================================
+# Change-order registers
+# ==============================================================================
+
+# The magnitude and exponent that the change order tests have no load in the
+# base revision, so their queue fields must be seen to survive.
+if {$level eq "swe_slice"} {
+  foreach {pattern least} {*u_ens_wr.queue_magnitude* 34 *u_ens_wr.queue_exponent* 10} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        incr count
+      }
+    }
+    expect {$count >= $least} "$count flip-flops match $pattern, at least $least needed"
+  }
+}
+
+# ==============================================================================
 # Verdict
 # ==============================================================================
 

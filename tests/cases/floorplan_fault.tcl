@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Turns the lower west ensemble macro to R0, which puts its read bank at the
-# south end, and moves one IQ pin to the north edge.
+# south end, moves one IQ pin to the north edge, and removes the writer
+# queue's magnitude registers as an optimizer would.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -23,6 +24,12 @@ foreach bpin [[$block findBTerm {iq_data[0]}] getBPins] {
     set x      [$box xMin]
     odb::dbBox_destroy $box
     odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match *u_ens_wr.queue_magnitude* [$inst getName]]} {
+    odb::dbInst_destroy $inst
   }
 }
 
