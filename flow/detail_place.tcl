@@ -8,8 +8,12 @@ load_stage $::env(RESULTS_DIR)/3_1_global_place.odb $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # Electrical repair, then setup at the slow corner with ideal clocks. Hold
-# waits for the clock tree.
+# waits for the clock tree. The test ports' case analysis is lifted for the
+# electrical repair, which otherwise sees no slew on the scan enable tree.
+set test_ports [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 detailed_placement

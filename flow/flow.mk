@@ -101,7 +101,8 @@ TOP_RUN      = $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME
 TOP_SOURCES := $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/top/*.sv) \
                $(PROJECT_ROOT)/constraints/swe_top_func.sdc \
                $(PROJECT_ROOT)/flow/swe_top/config.mk \
-               $(SLICE_VIEWS)/swe_slice_slow.lib $(SLICE_VIEWS)/swe_slice_fast.lib \
+               $(SLICE_VIEWS)/swe_slice_slow.lib $(SLICE_VIEWS)/swe_slice_typical.lib \
+               $(SLICE_VIEWS)/swe_slice_fast.lib \
                $(SLICE_VIEWS)/swe_slice.lef
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb

@@ -12,6 +12,12 @@ remove_buffers
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
+# The test ports are constant under case analysis, so buffer_ports and the
+# placer's repair would leave them alone, scan_en with some 6,000 loads. The
+# case is lifted for this stage, which times nothing through them.
+set test_ports [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $test_ports
+
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven \

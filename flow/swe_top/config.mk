@@ -28,7 +28,12 @@ export SYNTH_HIERARCHICAL     = 0
 
 # Per-lane and per-column copies are equal registers, which flat synthesis
 # would merge into one driver for the whole block. Their modules are kept.
-export SYNTH_KEEP_MODULES     = top_iq_lane top_rst_pipe
+# The SystemVerilog reader names each instance's module apart, and the keep
+# list wants those names exactly.
+TOP_COLUMNS                   = 0 1 2 3 4 5 6 7
+export SYNTH_KEEP_MODULES     = $(foreach k,$(TOP_COLUMNS),top_iq_lane$$swe_top.g_lane[$(k)].u_iq_lane) \
+                                $(foreach k,$(TOP_COLUMNS),top_rst_pipe$$swe_top.u_rst_sync.g_core[$(k)].u_pipe) \
+                                top_rst_pipe$$swe_top.u_rst_sync.u_west_pipe
 export SYNTH_HDL_FRONTEND     = slang
 
 # Corners for repair, slice views in both
