@@ -18,13 +18,14 @@ Run   Level       Stage reached   WNS (ps)     TNS (ps)     Hold (ps)   Overflow
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 S1    swe_slice   placed          -258.7       -186,339     -8.1        n/a       n/a    50,938    6,804 um2
 S2    swe_slice   placed          -89.4        -6,100       -18.2       n/a       n/a    56,221    7,318 um2
-S3    swe_slice   placed          -5.0         -67.5        -18.1       n/a       n/a    51,806    PLACE_AREA um2
+S3    swe_slice   placed          -4.1         -32.4        -18.1       n/a       n/a    52,093    6,916 um2
 T1    swe_top     placed          -62.7        -1,877       +2.6        n/a       n/a    24,989    3,527 um2
-T2    swe_top     placed          T2_WNS       T2_TNS       T2_HOLD     n/a       n/a    T2_CELLS  T2_AREA um2
+T2    swe_top     placed          +1.7         0            +2.6        n/a       n/a    24,512    3,479 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 Hold is before any hold repair, which comes after the clock tree. Cells
-count every placed instance except the macros, taps included.
+count every placed instance except the macros, taps included. S3 and T2
+come from commit c44136e and repeat exactly at four threads.
 
 2 Records
 =========

@@ -16,10 +16,10 @@ Figure                     S1              S2              S3
 synthesized cells          47,775          53,241          50,512
 flip-flops                 5,734           6,169           6,237
 outline (um)               114.5 x 172.8   123.3 x 172.8   120.0 x 172.8
-placed cells               50,938 (gpl)    56,221          51,806
-utilization                51.1 %          49.3 %          48.3 %
-setup WNS, SS (ps)         -258.7          -89.4           -5.0
-setup TNS, SS (ps)         -186,339        -6,100          -67.5
+placed cells               50,938 (gpl)    56,221          52,093
+utilization                51.1 %          49.3 %          48.5 %
+setup WNS, SS (ps)         -258.7          -89.4           -4.1
+setup TNS, SS (ps)         -186,339        -6,100          -32.4
 hold WNS, FF (ps)          -8.1            -18.2           -18.1
 =========================  ==============  ==============  ==============
 
@@ -32,8 +32,13 @@ failed::
 
   -85.616 ps  u_front.u_acor.mult_ii[24]$_DFF_P_/D   (repair, last iteration)
 
-S3 meets the milestone's bar of -44 ps at placement. Its remaining misses
-are a few endpoints within 5 ps. Hold is repaired after the clock tree.
+S3 meets the milestone's bar of -44 ps at placement. Its 34 remaining
+misses are the lag-one partial-product adders (u_front.u_acor.part_*)
+at -4.1 ps. S3 also lifts the case analysis on scan_en for port
+buffering and electrical repair, because scan_en otherwise drove 6,239
+scan pins with no buffer tree. The -18 ps of hold is at the macro inputs
+(55 + 8 ps needed) and is repaired after the clock tree. S3 uses LVT and
+RVT cells only, so its SLVT share is 0 %.
 
 3 Size
 ======

@@ -34,3 +34,17 @@ sdc  = ["constraints/swe_top_shift.sdc"]
 name = "swe_slice"
 lef  = "build/flow/swe_slice/views/swe_slice.lef"
 lib  = { slow = "build/flow/swe_slice/views/swe_slice_slow.lib", typical = "build/flow/swe_slice/views/swe_slice_typical.lib", fast = "build/flow/swe_slice/views/swe_slice_fast.lib" }
+
+# Scan ports in the functional mode, by the clock of their chain. Chain 9 is
+# the ring-domain chain.
+[[timing.port]]
+name      = ["scan_in[9]", "scan_out[9]"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
