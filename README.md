@@ -69,7 +69,8 @@ levels and the mutants on the top, takes the slice through global placement
 with the flow's own checks, holds it to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`, also shown failing on a deliberate fault),
 writes the slice's views from that placement, synthesizes the top, and runs
-`signoff run --early` on both levels.
+`signoff run --early` on both levels. On a fresh clone it took 11 minutes
+on this 15-core machine.
 
 Other targets: `make slice-place`, `make slice-abstract`, `make top-place`,
 `make flow-pictures`, `make check-floorplan`, `make mutants`.
@@ -82,7 +83,7 @@ size, testbench of eleven runs, SDC of both modes at both levels, the flow
 through placement of both levels on the designed floorplans, the floorplan
 and scan target check, CI.
 
-Open:
+Open, with the misses that have a figure listed in `signoff/pending`:
 
 - Scan chains are not stitched; flip-flops are replaced by scan flip-flops.
 - Clock trees, routing, GDS, `signoff run` of every check, IR drop, flat
