@@ -526,6 +526,26 @@ row of slices         8 x 77 + 7 x 8 = 672 um
 block                 about 705 x 185 um (3.8 to 1)
 ====================  ===========================================
 
+The first full-size synthesis gave about twice the estimated cells (50,512
+cells, 6,281 um2 with 6,237 flip-flops, at LAG_MACS = 8). The outline is
+derived again from it, with 455 um2 for the scan flip-flops, 10 % for
+repair and the clock tree, and 82 um2 of taps, so the standard cells are
+planned at 7,491 um2:
+
+====================  ===========================================
+Item                  Derived
+====================  ===========================================
+slice core            6,320 + 7,491 / 0.52 = 20,725 um2
+slice core height     640 rows of 0.27 um = 172.8 um
+slice outline         119.988 x 173.88 um, with two rows of margin
+row of slices         8 slices at a pitch of 127.872 um, channels 7.884 um
+block                 1047.6 x 187.38 um (5.6 to 1)
+====================  ===========================================
+
+The block is therefore longer than the 4 to 1 of the plan. The height is
+fixed by the two stacked 84 um macros, so the extra area goes into the
+width. This outline is not yet frozen.
+
 8.2 Slice floorplan
 -------------------
 
