@@ -32,7 +32,7 @@ failed::
 
   -85.616 ps  u_front.u_acor.mult_ii[24]$_DFF_P_/D   (repair, last iteration)
 
-S3 meets the milestone's bar of -44 ps at placement. Its 34 remaining
+S3 is within 5 % of the period (-44 ps) at placement. Its 34 remaining
 misses are the lag-one partial-product adders (u_front.u_acor.part_*)
 at -4.1 ps. S3 also lifts the case analysis on scan_en for port
 buffering and electrical repair, because scan_en otherwise drove 6,239
