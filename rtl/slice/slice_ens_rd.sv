@@ -62,11 +62,11 @@ module slice_ens_rd
   logic [4:0]            fetch_bin;
   logic [6:0]            fetch_pixel;
 
-  logic [SERIES_W-1:0]   rounded [SAMPLES];
-  logic [SERIES_W-1:0]   staged  [SAMPLES];
-  logic [SERIES_W-1:0]   fetched [FRAMES];
-  logic [SERIES_W-1:0]   ring_a  [FRAMES];
-  logic [SERIES_W-1:0]   ring_b  [FRAMES];
+  logic [SAMPLES-1:0][SERIES_W-1:0] rounded;
+  logic [SAMPLES-1:0][SERIES_W-1:0] staged;
+  logic [FRAMES-1:0][SERIES_W-1:0]  fetched;
+  logic [FRAMES-1:0][SERIES_W-1:0]  ring_a;
+  logic [FRAMES-1:0][SERIES_W-1:0]  ring_b;
 
   // ---------------------------------------------------------------------------
   // Pair sequence
@@ -217,8 +217,10 @@ module slice_ens_rd
 
   for (genvar s = 0; s < SAMPLES; s++) begin : g_round
     assign rounded[s] = round_sample(ens_rdata[PHASE_W*s +: PHASE_W]);
+  end
 
-    always_ff @(posedge be_clk) begin
+  always_ff @(posedge be_clk) begin
+    for (int s = 0; s < SAMPLES; s++) begin
       staged[s] <= rounded[s];
     end
   end
@@ -241,15 +243,19 @@ module slice_ens_rd
       assign fetched[f] = rounded[SAMPLE];
     end
 
-    always_ff @(posedge be_clk) begin
+    assign series_b[SERIES_W*f +: SERIES_W] = ring_b[f];
+  end
+
+  // The series arrays are packed so that synthesis and the RTL name their
+  // registers alike.
+  always_ff @(posedge be_clk) begin
+    for (int f = 0; f < FRAMES; f++) begin
       ring_b[f] <= (fetched[(f + PRIME_SHIFT) % FRAMES] & {SERIES_W{load_prime}})
                    | (fetched[f] & {SERIES_W{load_start}})
                    | (ring_b[(f + 1) % FRAMES] & {SERIES_W{shift_b}});
       ring_a[f] <= (ring_b[(f + 1) % FRAMES] & {SERIES_W{load_start}})
                    | (ring_a[(f + 1) % FRAMES] & {SERIES_W{shift_a}});
     end
-
-    assign series_b[SERIES_W*f +: SERIES_W] = ring_b[f];
   end
 
   assign series_a = ring_a[0];

@@ -39,7 +39,7 @@ module slice_peak
   localparam logic [4:0] STEP_QUAL  = STEP_DELAY + 5'd1;
   localparam logic [4:0] STEP_DONE  = STEP_QUAL + 5'(QUAL_BITS);
 
-  logic signed [CORR_W-1:0]     held [LAG_MACS];
+  logic [LAG_MACS-1:0][CORR_W-1:0] held;
   logic signed [CORR_W-1:0]     scan_value;
   logic [3:0]                   scan_count;
   logic [3:0]                   scan_lag;

@@ -47,6 +47,9 @@ module slice_ring_node
   logic [1:0]          address_select;
   logic [RING_W-1:0]   header_word;
   logic                read_replace;
+  // Kept in binary, because synthesis would recode it one-hot and the
+  // comparison with the RTL could not pair its bits.
+  (* fsm_encoding = "none" *)
   logic [1:0]          read_select;
   logic [RING_W-1:0]   read_word;
   logic [RING_W-1:0]   node_word;

@@ -48,7 +48,7 @@ module top_regress
   logic [4:0]              window;
   logic [4:0]              read_count;
   logic                    bin_last;
-  logic [DLY_W-1:0]        ring [RING];
+  logic [RING-1:0][DLY_W-1:0] ring;
   logic signed [SUM_W-1:0] delay;
   logic [QUAL_W-1:0]       quality;
   logic                    weight_used;
