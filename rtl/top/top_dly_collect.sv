@@ -102,6 +102,15 @@ module top_dly_collect
   // West chain
   // ===========================================================================
 
+  function automatic logic index_fixed(int stage, int bit_index);
+    index_fixed = 1'b1;
+    for (int index = stage; index < SLICES; index++) begin
+      if (((index >> bit_index) & 1) != ((stage >> bit_index) & 1)) begin
+        index_fixed = 1'b0;
+      end
+    end
+  endfunction
+
   // A stage takes a word only while it is empty, so every decision uses the
   // neighbours' registered state and no ready path runs along the block.
   // Words from the east go first, and the stage's own mailbox fills a gap.
@@ -140,21 +149,38 @@ module top_dly_collect
     if (k < SLICES - 1) begin : g_through
       always_ff @(posedge core_clk) begin
         if (from_east[k]) begin
-          stage_slice[k] <= stage_slice[k+1];
-          stage_last[k]  <= stage_last[k+1];
-          stage_data[k]  <= stage_data[k+1];
+          stage_last[k] <= stage_last[k+1];
+          stage_data[k] <= stage_data[k+1];
         end else if (pop[k]) begin
-          stage_slice[k] <= 3'(k);
-          stage_last[k]  <= head_last[k];
-          stage_data[k]  <= head_data[k];
+          stage_last[k] <= head_last[k];
+          stage_data[k] <= head_data[k];
         end
       end
     end else begin : g_end
       always_ff @(posedge core_clk) begin
         if (pop[k]) begin
-          stage_slice[k] <= 3'(k);
-          stage_last[k]  <= head_last[k];
-          stage_data[k]  <= head_data[k];
+          stage_last[k] <= head_last[k];
+          stage_data[k] <= head_data[k];
+        end
+      end
+    end
+
+    // A stage holds only the slice indices from its own to the last, so the
+    // index bits that all of those share are constants, not registers.
+    // Synthesis would fold them anyway, and the RTL then names the same
+    // registers as the netlist.
+    localparam logic [2:0] INDEX = 3'(k);
+
+    for (genvar b = 0; b < 3; b++) begin : g_index
+      if (index_fixed(k, b)) begin : g_fixed
+        assign stage_slice[k][b] = INDEX[b];
+      end else begin : g_held
+        always_ff @(posedge core_clk) begin
+          if (from_east[k]) begin
+            stage_slice[k][b] <= stage_slice[k+1][b];
+          end else if (pop[k]) begin
+            stage_slice[k][b] <= INDEX[b];
+          end
         end
       end
     end

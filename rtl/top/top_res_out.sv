@@ -30,6 +30,8 @@ module top_res_out
   logic [1:0]     count;
   logic           load;
   logic           taken;
+  logic           counted;
+  logic           counted_last;
 
   // ===========================================================================
   // Queue
@@ -84,13 +86,26 @@ module top_res_out
   // Counters
   // ===========================================================================
 
+  // The counters follow a registered copy of the handshake, one cycle late,
+  // because res_ready arrives with 355 ps of the period already spent and
+  // the 16-bit increment does not fit behind it.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      counted      <= 1'b0;
+      counted_last <= 1'b0;
+    end else begin
+      counted      <= taken;
+      counted_last <= taken & res_last;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       results_count   <= '0;
       ensembles_count <= '0;
-    end else if (taken) begin
+    end else if (counted) begin
       results_count   <= results_count + 16'd1;
-      ensembles_count <= ensembles_count + {15'd0, res_last};
+      ensembles_count <= ensembles_count + {15'd0, counted_last};
     end
   end
 
