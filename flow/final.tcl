@@ -4,7 +4,9 @@
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-load_stage $::env(RESULTS_DIR)/5_route.odb $::env(SDC_FILE)
+# A level with a timing ECO on its routed database starts from that stage.
+set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_route"}]
+load_stage $::env(RESULTS_DIR)/$source.odb $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ==============================================================================

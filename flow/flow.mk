@@ -41,8 +41,8 @@ endef
 FORCE:
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-grt
-.PHONY: slice-route slice-final slice-abstract slice-ci
-.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-final
+.PHONY: slice-route slice-eco slice-final slice-abstract slice-ci
+.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-eco top-final
 .PHONY: flow-pictures
 
 # ==============================================================================
@@ -73,6 +73,7 @@ $(eval $(call stamp_rule,slice_place,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail
 $(eval $(call stamp_rule,slice_cts,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/swe_slice/clock_tree.tcl,$(SLICE_STAGES),CTS_SETUP_MARGIN|HOLD_SLACK_MARGIN|MACRO_CLOCK_LEAD))
 $(eval $(call stamp_rule,slice_grt,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/global_route.tcl,$(SLICE_STAGES),SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN))
 $(eval $(call stamp_rule,slice_route,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_route.tcl,$(SLICE_STAGES),NONE))
+$(eval $(call stamp_rule,slice_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/timing_eco.tcl,$(SLICE_STAGES),SETUP_SLACK_MARGIN|ECO_HOLD_MARGIN))
 $(eval $(call stamp_rule,slice_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl,$(SLICE_STAGES),NONE))
 
 slice-synth:        $(SLICE_RESULTS)/1_synth.odb
@@ -83,6 +84,7 @@ slice-place:        $(SLICE_RESULTS)/3_place.odb
 slice-cts:          $(SLICE_RESULTS)/4_cts.odb
 slice-grt:          $(SLICE_RESULTS)/5_1_grt.odb
 slice-route:        $(SLICE_RESULTS)/5_route.odb
+slice-eco:          $(SLICE_RESULTS)/5_2_eco.odb
 slice-final:        $(SLICE_OUT)/final.odb
 
 # Synthesis. The platform's own rules do not see every source here, so its
@@ -125,8 +127,14 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(STAMPS)/slice_route
 	$(call SLICE_RUN,detail_route.tcl,5_route) NUM_CORES=$(ROUTE_THREADS)
 	test -f $@
 
-$(SLICE_OUT)/final.odb: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice_final.sha
-	$(call SLICE_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS)
+# Timing repair on the extracted routed slice, routed again where it changed
+$(SLICE_RESULTS)/5_2_eco.odb: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice_eco.sha
+	$(call SLICE_RUN,extract.tcl,5_2_extract) NUM_CORES=$(ROUTE_THREADS)
+	$(call SLICE_RUN,timing_eco.tcl,5_2_eco) NUM_CORES=$(ROUTE_THREADS)
+	test -f $@
+
+$(SLICE_OUT)/final.odb: $(SLICE_RESULTS)/5_2_eco.odb $(STAMPS)/slice_final.sha
+	$(call SLICE_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_2_eco
 	$(SLICE_ORFS) do-gds
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_OUT)/final.odb
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_OUT)/final.gds
@@ -177,9 +185,10 @@ $(eval $(call stamp_rule,top_floorplan,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/swe_
 $(eval $(call stamp_rule,top_global_place,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/global_place.tcl $(PROJECT_ROOT)/flow/scan_replace.tcl,$(TOP_STAGES),PLACE_DENSITY))
 $(eval $(call stamp_rule,top_scan,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/scan_stitch.tcl,$(TOP_STAGES),SCAN_CORE_CHAINS|SCAN_RING_CHAINS))
 $(eval $(call stamp_rule,top_place,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_place.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN))
-$(eval $(call stamp_rule,top_cts,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/swe_top/clock_tree.tcl $(SLICE_VIEWS)/swe_slice_insertion_slow.txt,$(TOP_STAGES),SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|MACRO_CLOCK_LEAD))
-$(eval $(call stamp_rule,top_grt,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/global_route.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN))
+$(eval $(call stamp_rule,top_cts,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/swe_top/clock_tree.tcl $(SLICE_VIEWS)/swe_slice_insertion_slow.txt $(SLICE_VIEWS)/swe_slice_insertion_fast.txt,$(TOP_STAGES),SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_grt,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/global_route.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|HOLD_PROTECTS_SETUP|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_route,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_route.tcl,$(TOP_STAGES),NONE))
+$(eval $(call stamp_rule,top_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/timing_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|ECO_HOLD_MARGIN|CLOCK_GROUP_ECO|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl $(SLICE_OUT)/final.gds,$(TOP_STAGES),NONE))
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb
@@ -190,6 +199,7 @@ top-place:        $(TOP_RESULTS)/3_place.odb
 top-cts:          $(TOP_RESULTS)/4_cts.odb
 top-grt:          $(TOP_RESULTS)/5_1_grt.odb
 top-route:        $(TOP_RESULTS)/5_route.odb
+top-eco:          $(TOP_RESULTS)/5_2_eco.odb
 top-final:        $(TOP_OUT)/final.odb
 
 # Synthesis, the slices by their views
@@ -231,8 +241,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.sha
 	$(call TOP_RUN,detail_route.tcl,5_route) NUM_CORES=$(ROUTE_THREADS)
 	test -f $@
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_final.sha
-	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS)
+# Clock groups and timing repaired on the extracted routed top, routed again
+# where it changed
+$(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco.sha
+	$(call TOP_RUN,extract.tcl,5_2_extract) NUM_CORES=$(ROUTE_THREADS)
+	$(call TOP_RUN,timing_eco.tcl,5_2_eco) NUM_CORES=$(ROUTE_THREADS)
+	test -f $@
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_2_eco.odb $(STAMPS)/top_final.sha
+	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_2_eco
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(SLICE_OUT)/final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds

@@ -35,12 +35,26 @@ unset_case_analysis $test_ports
 set_false_path -from $test_ports
 unset_dont_use [get_lib_cells */HB*]
 
+# Reset pins that are data in shift mode, because they bypass their
+# synchronizers, get that mode's least input delay, so that their hold is
+# repaired too.
+if {[info exists ::env(SHIFT_DATA_RESETS)]} {
+  foreach {port clock} $::env(SHIFT_DATA_RESETS) {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  }
+}
+
 # The incremental router failed here with an edge usage of 65535 (GRT-0228)
 # after repair, so the whole block is routed again instead. A full global
 # route takes seconds at this size.
+# Hold repair may cost setup, unless the level's settings protect it.
+set hold_options {}
+if {![info exists ::env(HOLD_PROTECTS_SETUP)] || !$::env(HOLD_PROTECTS_SETUP)} {
+  lappend hold_options -allow_setup_violations
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_options
 detailed_placement
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt -verbose

@@ -163,10 +163,7 @@ proc port_buffer {bterm name} {
   return $inst
 }
 
-# The chain's source is the scan input pin, after its buffer. Where the RTL
-# already carries the chain on to a slice, the segment of this level goes
-# ahead of it, and the slice's pin moves to the segment's last flop.
-# Otherwise the last flop drives the scan output pin in place of its tie.
+# The chain's source is the scan input pin, after its buffer.
 proc chain_source {chain} {
   global block
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -182,7 +179,13 @@ proc chain_source {chain} {
     }
   }
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        error "scan_in\[$chain\] already drives [[$iterm getInst] getName]"
+      }
+    }
+    return $net
   }
   if {[llength $loads] > 0} {
     error "scan_in\[$chain\] has [llength $loads] loads and no buffer"
@@ -194,6 +197,51 @@ proc chain_source {chain} {
   return $source
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Where the RTL carries a slice's chain on to the scan output pin, the
+# segment of this level follows the slice, so that no slice input is
+# rewired. This gives the net from the slice and the input of the output
+# pin's buffer, which is added where the slice drives the pin directly.
+proc slice_tail {chain} {
+  global block
+  set port   [$block findBTerm "scan_out\[$chain\]"]
+  set net    [$port getNet]
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  if {[[[$driver getInst] getMaster] isBlock]} {
+    set upstream [odb::dbNet_create $block "scan_slice_out$chain"]
+    $driver disconnect
+    $driver connect $upstream
+    set buffer [port_buffer $port "scan_output$chain"]
+    [$buffer findITerm Y] connect $net
+    return [list $upstream [$buffer findITerm A] $driver]
+  }
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  set input [[$driver getInst] findITerm A]
+  set slice [driver_of [$input getNet]]
+  while {$slice ne "" && [string match BUF* [[[$slice getInst] getMaster] getName]]} {
+    set slice [driver_of [[[$slice getInst] findITerm A] getNet]]
+  }
+  if {$slice eq "" || ![[[$slice getInst] getMaster] isBlock]} {
+    return {}
+  }
+  set upstream [$input getNet]
+  $input disconnect
+  return [list $upstream $input $slice]
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 dict for {chain flops} $chains {
   set last [lindex $flops end]
@@ -201,16 +249,10 @@ dict for {chain flops} $chains {
     set flops [linsert [lrange $flops 0 end-1] end-1 $last]
   }
 
-  set source     [chain_source $chain]
-  set downstream {}
-  foreach iterm [$source getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend downstream $iterm
-      $iterm disconnect
-    }
+  lassign [slice_tail $chain] previous tail slice
+  if {$tail eq ""} {
+    set previous [chain_source $chain]
   }
-
-  set previous $source
   foreach flop $flops {
     set inst [lindex $flop 0]
     set si [$inst findITerm SI]
@@ -218,12 +260,9 @@ dict for {chain flops} $chains {
     $si connect $previous
     set previous [net_of [$inst findITerm QN] "[$inst getName]_scan_out"]
   }
-
-  if {[llength $downstream]} {
-    foreach iterm $downstream {
-      $iterm connect $previous
-    }
-    set target [lmap iterm $downstream {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  if {$tail ne ""} {
+    $tail connect $previous
+    set target "scan_out\[$chain\] after [[$slice getInst] getName]/[[$slice getMTerm] getName]"
   } else {
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set out_net  [$out_port getNet]
@@ -238,7 +277,6 @@ dict for {chain flops} $chains {
     [$out_buffer findITerm Y] connect $out_net
     set target "scan_out\[$chain\]"
   }
-
   puts $report "chain $chain [llength $flops] to $target"
   foreach flop $flops {
     puts $report "  [[lindex $flop 0] getName]"

@@ -8,61 +8,34 @@ load_stage $::env(RESULTS_DIR)/1_synth.odb $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set site_width 0.054
 set row_height 0.270
-
-proc master_area {name} {
-  set master [[ord::get_db] findMaster $name]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
 
 # ==============================================================================
 # Outline
 # ==============================================================================
 
-# Netlist area
-set synth_area 0.0
+# The outline is fixed at the 52 % utilization measured on the routed slice
+# of run S4 (specification, section 8.1). The height holds two 84 um macros
+# on their track steps, 170.4 um, and 2.4 um above them for the north pins'
+# rows.
+set rows        640
+set core_height [expr {$rows * $row_height}]
+set core_width  116.532
+
 set macro_area 0.0
-set flop_count 0
+set cell_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set area   [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
-    set synth_area [expr {$synth_area + $area}]
-  }
-  if {[string match DFFHQN* [$master getName]]} {
-    incr flop_count
+    set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Scan flops are one site wider than the plain ones.
-set scan_growth [expr {$flop_count * ([master_area SDFHx1_ASAP7_75t_L] - [master_area DFFHQNx1_ASAP7_75t_L])}]
-
-# The macro columns set the height: two 84 um macros on their track steps
-# reach 170.4 um, and 2.4 um above them carry the north pins' rows. The width
-# follows from the utilization. Repair buffers and the clock tree are taken
-# as 10 % of the scan netlist. Taps come one every 50 um of row, checkered,
-# plus two end caps a row; the width that they depend on is taken from a
-# first pass without them.
-set repair_allowance 0.10
-set utilization      0.52
-set rows             640
-set core_height      [expr {$rows * $row_height}]
-set logic_area       [expr {($synth_area + $scan_growth) * (1 + $repair_allowance)}]
-set first_width      [expr {($macro_area + $logic_area / $utilization) / $core_height}]
-set tap_area         [expr {$rows * ($first_width / 50.0 + 2) * [master_area TAPCELL_ASAP7_75t_L]}]
-set cell_area        [expr {$logic_area + $tap_area}]
-
-set core_area  [expr {$macro_area + $cell_area / $utilization}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-
-puts [format "Outline: synthesized %.0f um2 with %d flops, scan %.0f, taps %.0f, planned cells %.0f um2" \
-        $synth_area $flop_count $scan_growth $tap_area $cell_area]
-puts [format "Outline: macros %.0f um2, core %.0f um2, %.3f x %.3f um" \
-        $macro_area $core_area $core_width $core_height]
+puts [format "Outline: %.3f x %.3f um core, macros %.0f um2, synthesized cells %.0f um2 (%.1f %% of the rest)" \
+        $core_width $core_height $macro_area $cell_area \
+        [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # Two rows of margin at the north and south edges keep the outer rails' vias
 # inside the die.

@@ -1,0 +1,310 @@
+# ------------------------------------------------------------------------------
+# timing_eco.tcl : last clock and timing repair on the routed database
+# ------------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set ::clock_tree_built 1
+load_stage $::env(RESULTS_DIR)/5_route.odb $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  M4-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Each net's pins and their cells' places
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+
+# Where any net's pins changed or moved, every signal wire is removed and
+# the block is routed again from a new global route. Routing only the
+# changed nets stopped on untouched neighbours whose pins had lost their
+# access points (DRT-1231 in run T6).
+proc route_changes {before name} {
+  set block   [ord::get_db_block]
+  set changed 0
+  dict for {net_name pins} [net_pins] {
+    if {![dict exists $before $net_name] || [dict get $before $net_name] ne $pins} {
+      incr changed
+    }
+  }
+  puts "Nets changed: $changed"
+  if {$changed == 0} {
+    return
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${name}_drc.rpt -or_seed 42 -verbose 1
+  file copy -force $::env(REPORTS_DIR)/5_2_${name}_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+
+# Unchanged cells stay where they are; only new and resized cells move.
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Parasitics extracted from this database in a session of their own, once
+# for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+report_stage "routed, extracted"
+
+# ==============================================================================
+# Clock groups on extracted wires
+# ==============================================================================
+
+# The top's clock groups were balanced on placement parasitics. Routing
+# moves them apart, so each group's chain is corrected once more by whole
+# delay buffers at its head, against the same targets as in the tree stage.
+# The timing repair below sees the new chain nets without parasitics, which
+# lie beside each other at the taps.
+if {[info exists ::env(CLOCK_GROUP_ECO)] && $::env(CLOCK_GROUP_ECO)} {
+  set late_derate  1.05
+  set early_derate 0.95
+  proc arrival_slow {pin} {
+    return [expr {[get_property $pin arrival_max_rise] / $::late_derate}]
+  }
+  proc arrival_fast {pin} {
+    return [expr {[get_property $pin arrival_min_rise] / $::early_derate}]
+  }
+  proc read_insertion {corner} {
+    set file [open $::env(SLICE_VIEWS)/swe_slice_insertion_$corner.txt]
+    set found ""
+    foreach line [split [read $file] "\n"] {
+      if {[lindex $line 0] eq "core_clk"} {
+        set found [expr {[lindex $line 1] / $::late_derate}]
+      }
+    }
+    close $file
+    if {$found eq ""} {
+      error "no core_clk insertion beside the slice's $corner view"
+    }
+    return $found
+  }
+  set insertion_slow [read_insertion slow]
+  set insertion_fast [read_insertion fast]
+
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set step_slow 30.0
+  set step_fast 18.0
+
+  # A delay buffer at the head of a chain, between its source net and the
+  # first load, placed beside that load
+  proc head_buffer {name source load} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $::delay_master $name]
+    $buffer setLocation {*}[[$load getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $load disconnect
+    $load connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    return $buffer
+  }
+
+  set before [net_pins]
+  set locked [lock_placed]
+
+  # Slice pins first. The spine's routed wires moved them apart, so an early
+  # pin gets delay buffers at the head of its chain from the tap, and the
+  # targets of its column move with it.
+  set pin_slow {}
+  set pin_fast {}
+  for {set index 0} {$index < 8} {incr index} {
+    set pin [get_pins u_slice$index/core_clk]
+    lappend pin_slow [arrival_slow $pin]
+    lappend pin_fast [arrival_fast $pin]
+  }
+  set latest [tcl::mathfunc::max {*}$pin_slow]
+  set targets [dict create]
+  set slow_sum 0.0
+  set fast_sum 0.0
+  for {set index 0} {$index < 8} {incr index} {
+    set slow  [lindex $pin_slow $index]
+    set fast  [lindex $pin_fast $index]
+    set added [expr {int(round(($latest - $slow) / $step_slow))}]
+    puts [format "u_slice%d/core_clk: SS %.1f ps against the latest %.1f, FF %.1f, %d delay buffers added" \
+            $index $slow $latest $fast $added]
+    if {$added > 0} {
+      set load [[$block findInst u_slice$index] findITerm core_clk]
+      while 1 {
+        set driver ""
+        foreach iterm [[$load getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match slice_delay_${index}_* [$driver getName]]} {
+          break
+        }
+        set load [$driver findITerm A]
+      }
+      for {set count 0} {$count < $added} {incr count} {
+        set load [[head_buffer slice_delay_${index}_eco$count [$load getNet] $load] findITerm A]
+      }
+    }
+    set slow [expr {$slow + $added * $step_slow + $insertion_slow}]
+    set fast [expr {$fast + $added * $step_fast + $insertion_fast}]
+    dict set targets $index [list $slow $fast]
+    set slow_sum [expr {$slow_sum + $slow}]
+    set fast_sum [expr {$fast_sum + $fast}]
+  }
+  dict set targets west [list [expr {$slow_sum / 8}] [expr {$fast_sum / 8}]]
+
+  # Register and clock gate pins behind a clock net, through the tree
+  proc clock_leaves {net} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend leaves {*}[clock_leaves $output]
+        }
+      } elseif {[$master isSequential] || [string match ICG* [$master getName]]} {
+        lappend leaves $iterm
+      }
+    }
+    return $leaves
+  }
+
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^chain_(.+)_0$} [$inst getName] -> group]} {
+      lappend drivers $group $inst
+    }
+  }
+  foreach {group driver} $drivers {
+
+    # The chain from its head, next to the tap, down to its driver
+    set chain [list $driver]
+    while 1 {
+      set input [[lindex $chain 0] findITerm A]
+      set upstream ""
+      if {[$input getNet] eq "NULL"} {
+        error "clock chain of group $group is open at [[lindex $chain 0] getName]"
+      }
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match chain_${group}_* [[$iterm getInst] getName]]} {
+          set upstream [$iterm getInst]
+        }
+      }
+      if {$upstream eq ""} {
+        break
+      }
+      set chain [linsert $chain 0 $upstream]
+    }
+    set head   [lindex $chain 0]
+    set source [[$head findITerm A] getNet]
+
+    set slow 0.0
+    set fast 0.0
+    set leaves [clock_leaves [[$driver findITerm Y] getNet]]
+    foreach leaf $leaves {
+      set pin  [get_pins [[$leaf getInst] getName]/[[$leaf getMTerm] getName]]
+      set slow [expr {$slow + [arrival_slow $pin]}]
+      set fast [expr {$fast + [arrival_fast $pin]}]
+    }
+    set slow [expr {$slow / [llength $leaves]}]
+    set fast [expr {$fast / [llength $leaves]}]
+    set column [expr {[string match west* $group] ? "west" : [lindex [split $group _] 0]}]
+    lassign [dict get $targets $column] slow_target fast_target
+
+    set length [llength [lsearch -all -inline -not -regexp [lmap inst $chain {$inst getName}] {_(0|cross)$}]]
+    set best_change 0
+    set best_error  [expr {max(abs($slow - $slow_target), abs($fast - $fast_target))}]
+    for {set change [expr {-$length}]} {$change <= 4} {incr change} {
+      set error [expr {max(abs($slow + $change * $step_slow - $slow_target),
+                           abs($fast + $change * $step_fast - $fast_target))}]
+      if {$error < $best_error - 5.0} {
+        set best_error  $error
+        set best_change $change
+      }
+    }
+    puts [format "Group %s: SS %.1f ps against %.1f, FF %.1f against %.1f, %d delay buffers, change %d" \
+            $group $slow $slow_target $fast $fast_target $length $best_change]
+
+    for {set count 0} {$count < $best_change} {incr count} {
+      set head [head_buffer chain_${group}_eco$count $source [$head findITerm A]]
+    }
+    for {set count 0} {$count < -$best_change} {incr count} {
+      set next [lindex $chain [expr {$count + 1}]]
+      set net  [[$head findITerm Y] getNet]
+      if {[llength [$net getITerms]] != 2} {
+        break
+      }
+      [$next findITerm A] disconnect
+      [$next findITerm A] connect $source
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $net
+      set head $next
+    }
+  }
+}
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# The shift paths are repaired as in the earlier stages.
+set test_ports [get_ports -quiet {scan_en scan_mode}]
+unset_case_analysis $test_ports
+set_false_path -from $test_ports
+unset_dont_use [get_lib_cells */HB*]
+if {[info exists ::env(SHIFT_DATA_RESETS)]} {
+  foreach {port clock} $::env(SHIFT_DATA_RESETS) {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  }
+}
+
+if {![info exists before]} {
+  set before [net_pins]
+  set locked [lock_placed]
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+unlock $locked
+route_changes $before eco
+
+write_db $::env(RESULTS_DIR)/5_2_eco.odb
