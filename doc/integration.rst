@@ -50,7 +50,7 @@ the specification, section 7.
 
 The block has one supply, VDD at 0.7 V nominal, and ground VSS. Its grid
 ends in vertical M9 straps of 1.6 um, VDD and VSS 3.2 um apart in pairs on
-a 21.6 um pitch. The first VSS strap is centred 4.0 um from the west
+a 10.8 um pitch. The first VSS strap is centred 4.0 um from the west
 edge, and its VDD strap 3.2 um east of it.
 
 The chip is taken to feed the block from its flip-chip bump array, with no
@@ -63,9 +63,10 @@ Item                        Assumption
 bump pitch                  43.2 um east to west, 46.8 um north to south
 pad size                    16 um
 rail order                  VDD and VSS alternate along rows and columns
-bump to block               each pad lands on the nearest strap of its
-                            rail, at three points 6 um apart
-bumps over the block        72 VDD and 72 VSS
+pad position                centred midway between two strap pairs
+bump to block               each pad connects to the two M9 straps of its
+                            rail that lie under it, along the pad's 16 um
+bumps over the block        46 VDD and 46 VSS (23 columns, 4 rows)
 ==========================  ===========================================
 
 The feed points given to sign-off are generated from this table by

@@ -90,8 +90,3 @@ scheme = "qualified"
 from   = ["u_ring_top.status_hold"]
 to     = ["u_ring_top.results_ring", "u_ring_top.ensembles_ring"]
 reason = "the core holds the status word while its request is outstanding, and the ring loads it on the synchronized request"
-
-# Each slice draws what its own sign-off run measured on the workload (run
-# S5, 55.6 mW at TT with its macros).
-[power]
-macro_mw.swe_slice = 55.6

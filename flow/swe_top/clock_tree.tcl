@@ -15,10 +15,6 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
 proc clock_buffer {name master x y} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -38,27 +34,52 @@ proc clock_net {name} {
 # ==============================================================================
 
 # The slice publishes beside its views the mean clock arrival at its port
-# registers for each clock. The top clocks the slice pins that much ahead of
-# its own boundary registers. (The view's own clock tree paths span every
-# register and gave a target 130 ps short in run T4.)
-set insertion_file [open $::env(SLICE_VIEWS)/swe_slice_insertion_slow.txt]
-set slice_insertion ""
-foreach line [split [read $insertion_file] "\n"] {
-  if {[lindex $line 0] eq "core_clk"} {
-    set slice_insertion [lindex $line 1]
+# registers for each clock and corner, with the late derate of 1.05. The top
+# clocks its boundary registers that much after each slice pin, at SS and at
+# FF. (The view's own clock tree paths span every register and gave a target
+# 130 ps short in run T4.)
+proc read_insertion {corner} {
+  set file [open $::env(SLICE_VIEWS)/swe_slice_insertion_$corner.txt]
+  set found ""
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq "core_clk"} {
+      set found [lindex $line 1]
+    }
   }
+  close $file
+  if {$found eq ""} {
+    error "no core_clk insertion beside the slice's $corner view"
+  }
+  return $found
 }
-close $insertion_file
-if {$slice_insertion eq ""} {
-  error "no core_clk insertion beside the slice's views"
+
+# Arrivals are compared without derates: the late one at SS over 1.05 and
+# the early one at FF over 0.95.
+set late_derate  1.05
+set early_derate 0.95
+set slice_insertion_slow [expr {[read_insertion slow] / $late_derate}]
+set slice_insertion_fast [expr {[read_insertion fast] / $late_derate}]
+puts [format "Slice core_clk insertion at its port registers %.1f ps at SS, %.1f ps at FF" \
+        $slice_insertion_slow $slice_insertion_fast]
+
+proc arrival_slow {pin} {
+  global late_derate
+  return [expr {[get_property $pin arrival_max_rise] / $late_derate}]
 }
-puts [format "Slice core_clk insertion at its port registers %.1f ps" $slice_insertion]
+
+proc arrival_fast {pin} {
+  global early_derate
+  return [expr {[get_property $pin arrival_min_rise] / $early_derate}]
+}
 
 # ==============================================================================
-# Sinks by column
+# Sinks by group
 # ==============================================================================
 
-# Columns are the slices, west to east, and the west region ahead of them.
+# The top's registers are taken by region: the west region, and the south
+# and north strip of each slice's column. Each group of a region gets its
+# own delay chain and local tree, because a column's two strips lie 180 um
+# apart across the slice.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "swe_slice"} {
@@ -66,22 +87,46 @@ foreach inst [$block getInsts] {
     dict set slices $index $inst
   }
 }
-set slice_x0    [um [[[dict get $slices 0] getBBox] xMin]]
+set slice_box   [[dict get $slices 0] getBBox]
+set slice_x0    [um [$slice_box xMin]]
+set slice_south [um [$slice_box yMin]]
+set slice_north [um [$slice_box yMax]]
 set slice_pitch [expr {[um [[[dict get $slices 1] getBBox] xMin]] - $slice_x0}]
 
 set core_port [[$block findBTerm core_clk] getNet]
-set column_sinks [dict create]
+set regions [dict create]
 foreach iterm [$core_port getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "swe_slice"} {
     continue
   }
   set x [um [[$inst getBBox] xMin]]
-  set column [expr {$x < $slice_x0 ? "west" : min(7, int(($x - $slice_x0) / $slice_pitch))}]
-  dict lappend column_sinks $column $iterm
+  set y [um [[$inst getBBox] yMin]]
+  if {$x < $slice_x0} {
+    dict lappend regions west [list $y $iterm]
+  } else {
+    set column [expr {min(7, int(($x - $slice_x0) / $slice_pitch))}]
+    dict lappend regions ${column}_[expr {$y < $slice_south ? "south" : "north"}] [list $x $iterm]
+  }
 }
-dict for {column sinks} $column_sinks {
-  puts "Column $column: [llength $sinks] core_clk sinks"
+
+# A region of more than 400 registers is split into groups of equal count,
+# the west region from south to north and a strip from west to east, so
+# that no local tree is much deeper than the rest.
+set group_size  400
+set group_sinks [dict create]
+dict for {region entries} $regions {
+  set parts   [expr {int(ceil([llength $entries] / double($group_size)))}]
+  set entries [lsort -real -index 0 $entries]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $entries] / $parts}]
+    set last  [expr {($part + 1) * [llength $entries] / $parts - 1}]
+    set name  [expr {$parts > 1 ? "${region}_$part" : $region}]
+    dict set group_sinks $name [lmap entry [lrange $entries $first $last] {lindex $entry 1}]
+  }
+}
+dict for {group sinks} $group_sinks {
+  puts "Group $group: [llength $sinks] core_clk sinks"
 }
 
 # ==============================================================================
@@ -125,7 +170,8 @@ proc spine_branch {input x_from taps} {
   spine_branch $net $x_mid [lrange $taps $half end]
 }
 
-set core_pin_x 59.04
+set core_pin   [[[[dict get $slices 0] getMaster] findMTerm core_clk] getBBox]
+set core_pin_x [um [expr {([$core_pin xMin] + [$core_pin xMax]) / 2}]]
 set taps {}
 for {set index 0} {$index < 8} {incr index} {
   lappend taps [list $index [expr {$slice_x0 + $index * $slice_pitch + $core_pin_x}]]
@@ -146,10 +192,13 @@ puts "Spine buffers: [expr {$buffer_count + 1}]"
 # Slice pins and local nets
 # ==============================================================================
 
-# Each slice clock pin hangs on its tap. The top's own registers of the
-# column hang on a local net behind a chain of delay buffers, so that they
-# are clocked the slice's insertion delay after its pin. The west region
-# takes the root net. The chains are sized after the local trees are built.
+# Each slice clock pin hangs on its tap. The top's own registers of a group
+# hang on a local net behind a chain: delay buffers beside the tap, so that
+# the registers are clocked the slice's insertion delay after its pin, then
+# a driver for the local tree among the registers. The west region takes
+# the tap of slice 0. A north strip or a part of the west region lies up to
+# 180 um from its tap, and a strong buffer beside the tap drives that wire.
+# (In run T6 a delay buffer drove it, with a slew of 380 ps.)
 foreach index [dict keys $slices] {
   set pin [[dict get $slices $index] findITerm core_clk]
   $pin disconnect
@@ -157,20 +206,41 @@ foreach index [dict keys $slices] {
 }
 
 set delay_master BUFx4_ASAP7_75t_L
+set cross_master BUFx12f_ASAP7_75t_L
 set chains [dict create]
-dict for {column sinks} $column_sinks {
-  set source [expr {$column eq "west" ? $root_net : [dict get $spine_taps $column]}]
-  lassign [[lindex $sinks 0] getAvgXY] ok x y
-  set x [um $x]
-  set first [clock_buffer delay_${column}_0 $delay_master $x $spine_y]
-  [$first findITerm A] connect $source
-  set local [clock_net core_clk_column_$column]
-  [$first findITerm Y] connect $local
+dict for {group sinks} $group_sinks {
+  set column [expr {[string match west* $group] ? 0 : [lindex [split $group _] 0]}]
+  set source [dict get $spine_taps $column]
+  set x      [lindex $taps $column 1]
+  set total_x 0.0
+  set total_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] ok sink_x sink_y
+    set total_x [expr {$total_x + [um $sink_x]}]
+    set total_y [expr {$total_y + [um $sink_y]}]
+  }
+  set driver [clock_buffer chain_${group}_0 $delay_master \
+                [expr {$total_x / [llength $sinks]}] [expr {$total_y / [llength $sinks]}]]
+  set local [clock_net core_clk_group_$group]
+  [$driver findITerm Y] connect $local
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $local
   }
-  dict set chains $column [dict create source $source local $local buffers [list $first] x $x]
+  set buffers [list $driver]
+
+  # A strong buffer beside the tap drives the wire to a distant group.
+  if {![string match *_south* $group]} {
+    set cross [clock_buffer chain_${group}_cross $cross_master $x $spine_y]
+    set wire  [clock_net chain_${group}_cross_net]
+    [$cross findITerm Y] connect $wire
+    [$driver findITerm A] connect $wire
+    set buffers [list $cross $driver]
+    set driver $cross
+  }
+  [$driver findITerm A] connect $source
+  dict set chains $group [dict create source $source local $local buffers $buffers \
+                                      fixed [llength $buffers] x $x column $column serial 1]
 }
 
 # ==============================================================================
@@ -179,7 +249,7 @@ dict for {column sinks} $column_sinks {
 
 # Only the local nets, the nets behind the top's clock gates and the ring
 # clock get trees. The spine is left as built.
-set tree_nets [lmap column [dict keys $chains] {[dict get $chains $column local] getName}]
+set tree_nets [lmap group [dict keys $chains] {[dict get $chains $group local] getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -210,40 +280,54 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-# Mean arrival at the top's registers and clock gates behind one local net
-proc column_arrival {column} {
-  global column_sinks
-  set total 0.0
-  foreach iterm [dict get $column_sinks $column] {
-    set total [expr {$total + [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
+# Mean arrival at a group's registers and clock gates, at SS and FF
+proc group_arrival {group} {
+  global group_sinks
+  set slow 0.0
+  set fast 0.0
+  set sinks [dict get $group_sinks $group]
+  foreach iterm $sinks {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slow [expr {$slow + [arrival_slow $pin]}]
+    set fast [expr {$fast + [arrival_fast $pin]}]
   }
-  return [expr {$total / [llength [dict get $column_sinks $column]]}]
+  return [list [expr {$slow / [llength $sinks]}] [expr {$fast / [llength $sinks]}]]
 }
 
-# Target: each column's registers the insertion delay after its slice pin,
-# the west region at the mean of the columns
-proc column_targets {} {
-  global slices slice_insertion chains
-  set targets [dict create]
-  set sum 0.0
+# Target: a group's registers the insertion delay after its slice pin, the
+# west region at the mean of the slices
+proc group_targets {} {
+  global slices chains slice_insertion_slow slice_insertion_fast
+  set slow_sum 0.0
+  set fast_sum 0.0
+  set column_targets [dict create]
   foreach index [dict keys $slices] {
-    set target [expr {[arrival [get_pins u_slice$index/core_clk]] + $slice_insertion}]
-    dict set targets $index $target
-    set sum [expr {$sum + $target}]
+    set pin  [get_pins u_slice$index/core_clk]
+    set slow [expr {[arrival_slow $pin] + $slice_insertion_slow}]
+    set fast [expr {[arrival_fast $pin] + $slice_insertion_fast}]
+    dict set column_targets $index [list $slow $fast]
+    set slow_sum [expr {$slow_sum + $slow}]
+    set fast_sum [expr {$fast_sum + $fast}]
   }
-  dict set targets west [expr {$sum / [dict size $slices]}]
+  set count [dict size $slices]
+  set targets [dict create]
+  foreach group [dict keys $chains] {
+    if {[string match west* $group]} {
+      dict set targets $group [list [expr {$slow_sum / $count}] [expr {$fast_sum / $count}]]
+    } else {
+      dict set targets $group [dict get $column_targets [dict get $chains $group column]]
+    }
+  }
   return $targets
 }
 
-# A chain buffer is taken as 40 ps. Buffers are added or taken away at the
-# head of the chain, and the first one stays. After two rounds a chain moves
-# by one buffer a round at most, because the columns share the spine and a
-# change in one moves the others by a few picoseconds.
-proc add_chain_buffer {column} {
+# Delay buffers go in or out at the head of the chain, where each drives
+# only the next buffer's input. The driver stays.
+proc add_chain_buffer {group} {
   global chains delay_master spine_y
-  set chain  [dict get $chains $column]
+  set chain  [dict get $chains $group]
   set head   [lindex [dict get $chain buffers] 0]
-  set name   delay_${column}_[dict get $chain serial]
+  set name   chain_${group}_[dict get $chain serial]
   set buffer [clock_buffer $name $delay_master [dict get $chain x] $spine_y]
   set net    [clock_net ${name}_net]
   [$head findITerm A] disconnect
@@ -252,12 +336,12 @@ proc add_chain_buffer {column} {
   [$buffer findITerm Y] connect $net
   dict set chain buffers [linsert [dict get $chain buffers] 0 $buffer]
   dict incr chain serial
-  dict set chains $column $chain
+  dict set chains $group $chain
 }
 
-proc remove_chain_buffer {column} {
+proc remove_chain_buffer {group} {
   global chains
-  set chain [dict get $chains $column]
+  set chain [dict get $chains $group]
   set head  [lindex [dict get $chain buffers] 0]
   set next  [lindex [dict get $chain buffers] 1]
   set net   [[$head findITerm Y] getNet]
@@ -266,24 +350,19 @@ proc remove_chain_buffer {column} {
   odb::dbInst_destroy $head
   odb::dbNet_destroy $net
   dict set chain buffers [lrange [dict get $chain buffers] 1 end]
-  dict set chains $column $chain
+  dict set chains $group $chain
 }
 
-dict for {column chain} $chains {
-  dict set chains $column serial 1
-  dict set chains $column step 40.0
-}
-
-# Where a column's registers come later than its target with a single chain
+# Where a group's registers come later than its target with no delay
 # buffer, because its local tree is deep, every slice pin is delayed by the
 # same chain of buffers instead, so that the slices stay together.
-set targets [column_targets]
+set targets [group_targets]
 set excess 0.0
-foreach column [dict keys $chains] {
-  set excess [expr {max($excess, [column_arrival $column] - [dict get $targets $column])}]
+foreach group [dict keys $chains] {
+  set excess [expr {max($excess, [lindex [group_arrival $group] 0] - [lindex [dict get $targets $group] 0])}]
 }
-set slice_delay [expr {$excess > 20.0 ? int(ceil($excess / 40.0)) : 0}]
-puts [format "Columns late by up to %.1f ps: %d delay buffers ahead of each slice pin" $excess $slice_delay]
+set slice_delay [expr {$excess > 10.0 ? int(ceil(($excess + 10.0) / 40.0)) : 0}]
+puts [format "Groups late by up to %.1f ps at SS: %d delay buffers ahead of each slice pin" $excess $slice_delay]
 foreach index [dict keys $slices] {
   set pin  [[dict get $slices $index] findITerm core_clk]
   set net  [dict get $spine_taps $index]
@@ -300,27 +379,55 @@ foreach index [dict keys $slices] {
 detailed_placement
 estimate_parasitics -placement
 
+# Each round moves a chain by the number of buffers that best meets its
+# targets at both corners, from the delay that a buffer added in the last
+# round (about 30 ps at SS). After three rounds a chain moves by one buffer
+# at most, because the groups share the spine and a change in one moves the
+# others by a few picoseconds.
+dict for {group chain} $chains {
+  dict set chains $group step [list 30.0 18.0]
+}
 for {set round 1} {$round <= 8} {incr round} {
-  set targets [column_targets]
+  set targets [group_targets]
   set changed 0
-  foreach column [dict keys $chains] {
-    set measured [column_arrival $column]
-    set deficit  [expr {[dict get $targets $column] - $measured}]
-    set change   [expr {int(round($deficit / [dict get $chains $column step]))}]
-    set length   [llength [dict get $chains $column buffers]]
-    set change   [expr {max($change, 1 - $length)}]
-    if {$round > 2} {
-      set change [expr {max(-1, min(1, $change))}]
+  foreach group [dict keys $chains] {
+    set chain [dict get $chains $group]
+    lassign [group_arrival $group] slow fast
+    lassign [dict get $targets $group] slow_target fast_target
+    set length [expr {[llength [dict get $chain buffers]] - [dict get $chain fixed]}]
+    if {[dict exists $chain measured] && [dict get $chain change] != 0} {
+      lassign [dict get $chain measured] last_slow last_fast
+      set moved [dict get $chain change]
+      set step_slow [expr {($slow - $last_slow) / $moved}]
+      set step_fast [expr {($fast - $last_fast) / $moved}]
+      if {$step_slow > 10.0 && $step_fast > 5.0} {
+        dict set chain step [list $step_slow $step_fast]
+      }
     }
-    puts [format "Round %d column %s: %.1f ps against %.1f, %d buffers, change %d" \
-            $round $column $measured [dict get $targets $column] $length $change]
-    dict set chains $column measured $measured
-    dict set chains $column change $change
-    for {set count 0} {$count < abs($change)} {incr count} {
-      if {$change > 0} {
-        add_chain_buffer $column
+    lassign [dict get $chain step] step_slow step_fast
+    set best_change 0
+    set best_error  1e9
+    for {set change [expr {-$length}]} {$change <= 40} {incr change} {
+      set error [expr {max(abs($slow + $change * $step_slow - $slow_target),
+                           abs($fast + $change * $step_fast - $fast_target))}]
+      if {$error < $best_error - 0.5} {
+        set best_error  $error
+        set best_change $change
+      }
+    }
+    if {$round > 3} {
+      set best_change [expr {max(-1, min(1, $best_change))}]
+    }
+    puts [format "Round %d group %s: SS %.1f ps against %.1f, FF %.1f against %.1f, %d buffers, change %d" \
+            $round $group $slow $slow_target $fast $fast_target $length $best_change]
+    dict set chain measured [list $slow $fast]
+    dict set chain change $best_change
+    dict set chains $group $chain
+    for {set count 0} {$count < abs($best_change)} {incr count} {
+      if {$best_change > 0} {
+        add_chain_buffer $group
       } else {
-        remove_chain_buffer $column
+        remove_chain_buffer $group
       }
       set changed 1
     }
@@ -332,13 +439,13 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 
-# A clock gate sits on its column's local net, and the tree behind it
-# clocks its registers later than the column's own. Each gate is moved up
-# its column's chain by as many buffers as its registers are late.
-proc chain_nets {column} {
+# A clock gate sits on its group's local net, and the tree behind it clocks
+# its registers later than the group's own. Each gate is moved up its
+# group's chain by as many buffers as its registers are late.
+proc chain_nets {group} {
   global chains
-  set nets [list [dict get $chains $column source]]
-  foreach buffer [dict get $chains $column buffers] {
+  set nets {}
+  foreach buffer [dict get $chains $group buffers] {
     lappend nets [[$buffer findITerm Y] getNet]
   }
   return $nets
@@ -364,30 +471,47 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-set targets [column_targets]
-dict for {column sinks} $column_sinks {
+set targets [group_targets]
+dict for {group sinks} $group_sinks {
+  lassign [dict get $targets $group] slow_target fast_target
+  lassign [dict get $chains $group step] step_slow step_fast
   foreach iterm $sinks {
     set gate [$iterm getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
-    set total 0.0
-    set count 0
-    foreach iterm [clock_leaves [[$gate findITerm GCLK] getNet]] {
-      set total [expr {$total + [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]}]
-      incr count
+    set slow 0.0
+    set fast 0.0
+    set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
+    foreach leaf $leaves {
+      set pin  [get_pins [[$leaf getInst] getName]/[[$leaf getMTerm] getName]]
+      set slow [expr {$slow + [arrival_slow $pin]}]
+      set fast [expr {$fast + [arrival_fast $pin]}]
     }
-    if {$count == 0} {
+    if {[llength $leaves] == 0} {
       continue
     }
-    set late  [expr {$total / $count - [dict get $targets $column]}]
-    set nets  [chain_nets $column]
-    set steps [expr {max(0, min([llength $nets] - 1, int(round($late / [dict get $chains $column step]))))}]
-    set net   [lindex $nets end-$steps]
+    set late_slow [expr {$slow / [llength $leaves] - $slow_target}]
+    set late_fast [expr {$fast / [llength $leaves] - $fast_target}]
+    set nets  [chain_nets $group]
+    set steps [expr {int(round(($late_slow / $step_slow + $late_fast / $step_fast) / 2))}]
+    set steps [expr {max(0, min([llength $nets] - 1, $steps + 1))}]
+    if {$steps < 2} {
+      continue
+    }
+
+    # The chain lies beside the tap, far from the gate, so the gate gets a
+    # feed buffer of its own there and the chain buffer drives only its
+    # input. The feed costs about one buffer, which the step allows for.
+    set net  [lindex $nets end-$steps]
+    set feed [clock_buffer [$gate getName]_feed $cross_master [dict get $chains $group x] $spine_y]
+    set feed_net [clock_net [$gate getName]_feed_net]
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
     $iterm disconnect
-    $iterm connect $net
-    puts [format "Clock gate %s: registers %.1f ps late, moved %d buffers up to %s" \
-            [$gate getName] $late $steps [$net getName]]
+    $iterm connect $feed_net
+    puts [format "Clock gate %s: registers %.1f ps late at SS, %.1f at FF, fed from %s, %d buffers up" \
+            [$gate getName] $late_slow $late_fast [$net getName] $steps]
   }
 }
 
@@ -404,14 +528,17 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-set targets [column_targets]
-dict for {column chain} $chains {
-  puts [format "Column %s: registers at %.1f ps, target %.1f ps, %d delay buffers" \
-          $column [column_arrival $column] [dict get $targets $column] [llength [dict get $chain buffers]]]
+set targets [group_targets]
+dict for {group chain} $chains {
+  lassign [group_arrival $group] slow fast
+  lassign [dict get $targets $group] slow_target fast_target
+  puts [format "Group %s: registers at %.1f ps against %.1f at SS, %.1f against %.1f at FF, %d delay buffers" \
+          $group $slow $slow_target $fast $fast_target [expr {[llength [dict get $chain buffers]] - [dict get $chain fixed]}]]
 }
 for {set index 0} {$index < 8} {incr index} {
-  puts [format "u_slice%d/core_clk at %.1f ps, ring_clk at %.1f ps" $index \
-          [arrival [get_pins u_slice$index/core_clk]] [arrival [get_pins u_slice$index/ring_clk]]]
+  set pin [get_pins u_slice$index/core_clk]
+  puts [format "u_slice%d/core_clk at %.1f ps at SS, %.1f at FF, ring_clk at %.1f ps at SS" $index \
+          [arrival_slow $pin] [arrival_fast $pin] [arrival_slow [get_pins u_slice$index/ring_clk]]]
 }
 
 report_clock_skew
@@ -430,12 +557,19 @@ set test_ports [get_ports -quiet {scan_en scan_mode}]
 unset_case_analysis $test_ports
 set_false_path -from $test_ports
 
+# The reset pins bypass their synchronizers in shift mode and are data
+# there, with a least input delay of 0 at the clock's mean arrival. Their
+# hold is repaired here too.
+foreach {port clock} $::env(SHIFT_DATA_RESETS) {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+}
+
 # The kit's hold buffers (HB*) are barred with the other sub-unit drives and
 # are freed for this repair.
 unset_dont_use [get_lib_cells */HB*]
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 
 detailed_placement

@@ -7,9 +7,20 @@ export PLACE_DENSITY      = 0.60
 export SETUP_SLACK_MARGIN = 0
 
 # Scan chains of the top's own flops. Chains 0 to 7 pass through the slices
-# only, and chain 9 runs on through every slice's ring chain.
+# only, and chain 9 takes the top's ring flops after every slice's ring
+# chain.
 export SCAN_CORE_CHAINS = 8
 export SCAN_RING_CHAINS = 9
 
-# Hold repair margin, as in the slice
-export HOLD_SLACK_MARGIN = 10
+# Hold repair margin. Hold repair may not cost setup here: in run T5 it
+# strung hold cells onto the regression's paths.
+export HOLD_SLACK_MARGIN   = 10
+export HOLD_PROTECTS_SETUP = 1
+
+# Clock groups corrected and timing repaired on the extracted routed
+# database, with this hold margin
+export CLOCK_GROUP_ECO = 1
+export ECO_HOLD_MARGIN = 5
+
+# Reset pins that bypass their synchronizers in shift mode, with their clocks
+export SHIFT_DATA_RESETS = core_rst_n core_clk ring_rst_n ring_clk
