@@ -258,13 +258,14 @@ vt-share-fault:
 
 # Clock arrival at the port registers of each level, and at the top's
 # registers beside the slices against the slices' own, at both corners. The
-# slice runs first, since the top reads its insertion delays. Parasitics are
-# estimated from placement unless a folder of CORNER.spef is given, and a
-# level without a clock tree is measured only as a trial, with ESTIMATE=1.
-SKEW_SLICE_ODB        ?= $(SLICE_RES)/4_cts.odb
-SKEW_TOP_ODB          ?= $(TOP_RES)/4_cts.odb
-SKEW_SLICE_PARASITICS ?=
-SKEW_TOP_PARASITICS   ?=
+# slice runs first, since the top reads its insertion delays. It reads the
+# routed levels with sign-off's extraction; without a folder of CORNER.spef
+# parasitics are estimated from placement, and a level without a clock tree
+# is measured only as a trial, with ESTIMATE=1.
+SKEW_SLICE_ODB        ?= $(FLOW_OUT)/swe_slice/final.odb
+SKEW_TOP_ODB          ?= $(FLOW_OUT)/swe_top/final.odb
+SKEW_SLICE_PARASITICS ?= $(SLICE_SIGNOFF)/parasitics
+SKEW_TOP_PARASITICS   ?= $(TOP_SIGNOFF)/parasitics
 SKEW_CORNERS          ?= SS FF
 
 port-skew:

@@ -280,11 +280,12 @@ if {$level eq "swe_slice"} {
 # Scan chains
 # ==============================================================================
 
-# Each chain is walked from its scan input pin: through buffers to a scan
-# flop's SI, then from each flop's QN to the next SI, until a scan output
-# pin or a slice's scan input is reached. A chain keeps to one clock, is at
-# most 1,550 flops long, and does not end on a synchronizer's first stage.
-# Every scan flop of the level lies on exactly one chain.
+# Each chain is walked from its scan input pin to a scan output pin: through
+# buffers to a scan flop's SI, from each flop's QN to the next SI, and
+# through a slice from its scan input to the scan output of the same chain.
+# A chain keeps to one clock and does not end on a synchronizer's first
+# stage, and a slice's chains hold at most 1,550 flops each. Every scan flop of the level
+# lies on exactly one chain.
 proc clock_of {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -350,8 +351,8 @@ foreach chain [dict get $chain_ports $level] {
         set last $inst
       } elseif {[string match BUF* $master] && $next eq ""} {
         set next [$inst findITerm Y]
-      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-        set end "[$inst getName]/$pin"
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin] && $next eq ""} {
+        set next [$inst findITerm [string map {scan_in scan_out} $pin]]
       }
     }
     if {$end ne ""} {
@@ -368,8 +369,10 @@ foreach chain [dict get $chain_ports $level] {
     expect {$length > 0} "scan chain $chain holds no flop of the level"
   }
   expect {[llength $clocks] <= 1} "scan chain $chain mixes clocks [join $clocks ,]"
-  expect {$length <= 1550} "scan chain $chain holds $length flops, more than 1,550"
-  expect {[string match scan_out* $end] || [string match *scan_in* $end]} "scan chain $chain ends at $end"
+  if {$level eq "swe_slice"} {
+    expect {$length <= 1550} "scan chain $chain holds $length flops, more than 1,550"
+  }
+  expect {[string match scan_out* $end]} "scan chain $chain ends at $end"
   if {$last ne ""} {
     expect {![string match *_sync.meta* [$last getName]]} "scan chain $chain ends on [$last getName]"
   }

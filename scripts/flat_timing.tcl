@@ -156,7 +156,22 @@ if {$ideal} {
 
 # Top SDC with a built tree
 set ::clock_tree_built 1
-source [file join constraints swe_top_$mode.sdc]
+set top_sdc [file join constraints swe_top_$mode.sdc]
+source $top_sdc
+
+# A top exception that ends at a slice pin ends inside the slice in the flat
+# netlist, where that pin is hierarchical and no endpoint. It is applied
+# through the pin instead.
+set handle [open $top_sdc]
+set moved 0
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*set_false_path\s+-to\s+(\[get_pins\s+\{u_slice[^\}]*\}\])\s*$} $line -> pins]} {
+    eval set_false_path -through $pins
+    incr moved
+  }
+}
+close $handle
+puts "Top exceptions at slice pins, applied through them: $moved"
 
 # The top SDC sees each slice as a block, so the slice SDC's exceptions are
 # read again for every instance: exceptions, object derates and the queries

@@ -359,8 +359,8 @@ proc expected_lengths {level slice_report top_report} {
     return $slice_lengths
   }
 
-  # Core chains through four slices each, the ring chain after the top's
-  # own segment through all eight
+  # Core chains through four slices each, the ring chain through all eight
+  # and the top's own segment
   set top  [read_chains $top_report]
   set core [lmap length [lrange $slice_lengths 0 3] {expr {4 * $length}}]
   set own  [chain_count $top 8 $top_report]
