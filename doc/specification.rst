@@ -497,9 +497,10 @@ so data inverts along a chain. Chains never mix clock domains. A slice has
 four ``core_clk`` chains (``scan_in[3:0]``) and one ``ring_clk`` chain
 (``scan_in[4]``). At the top, chain c (0 to 3) runs through chain c of
 slices 0 to 3 and chain c + 4 through chain c of slices 4 to 7. Chain 8
-holds the top's own ``core_clk`` flip-flops, and chain 9 the ring-domain
-flip-flops of the top and of every slice. The reset synchronizers are left
-out of the chains.
+holds the top's own ``core_clk`` flip-flops, and chain 9 runs through
+chain 4 of every slice and then through the top's ring-domain flip-flops,
+so that no slice input is rewired. The reset synchronizers are left out of
+the chains.
 
 Chains are stitched after global placement by location, each core chain a
 vertical band of the slice that it runs up and back down, so that both its
@@ -513,7 +514,7 @@ slice chains 0 to 3        core_clk    1,540 each (1,541 in chain 3)
 slice chain 4              ring_clk    76
 top chains 0 to 7          core_clk    6,160 (6,164 in 3 and 7), 4 slices
 top chain 8                core_clk    4,695, the top's own
-top chain 9                ring_clk    201 of the top, then 608 in slices
+top chain 9                ring_clk    608 in slices, then 201 of the top
 =========================  ==========  =================================
 
 Clock gates are the kit's ICG cells behind ``clock_gate``, with the test
@@ -583,8 +584,12 @@ block, T5 regions     1035.072 x 191.16 um (5.4 to 1), with the west
                       region at 45 um and the north strip at 10.8 um
 ====================  ===========================================
 
-The layout keeps the 119.988 um slice until the derived outline has been
-routed once, and the die area joins the limits from that run.
+From run S6 on, the layout uses this outline: a slice die of 116.532 x
+173.88 um (20,262.6 um2) and a block die of 1035.072 x 191.16 um. The hold
+margin that the slice's scan links needed added hold buffers, so the
+routed slice of run S6 holds 7,550 um2 of standard cells, 54.6 % of the
+core less the macros, within the 5 points that the project's utilization
+check allows around 52 %.
 
 8.2 Slice floorplan
 -------------------
@@ -648,16 +653,28 @@ over a 1 mm strip. ``core_clk`` instead runs from the west pin on a
 balanced binary spine of buffers in the south strip, with the same wire
 and the same buffers to a tap under each slice's clock pin, so all eight
 slices are clocked together. Each slice pin hangs on its tap. The top's own
-registers are split into nine columns (the west region and one under each
-slice), and each column hangs behind a chain of delay buffers that is sized
-until its registers are clocked the slice's insertion delay after the slice
-pin. That delay is the mean clock arrival at the slice's port registers at
-SS, which the slice's view step writes beside its timing views
-(``swe_slice_insertion_slow.txt``). Where a column's local tree alone is
+registers are split into seventeen groups: the west region, and the south
+and north strips of each slice's column, which lie 180 um apart. Each group
+hangs on its column's tap (the west region on that of slice 0) through a
+buffer beside the tap, so that every tap drives the same loads, and then a
+chain of delay buffers beside the group. The chain is sized until the
+group's registers are clocked the slice's insertion delay after the slice
+pin, at SS and at FF together. That delay is the mean clock arrival at the
+slice's port registers, which the slice's view step writes beside its
+timing views for each corner (``swe_slice_insertion_slow.txt`` and
+``swe_slice_insertion_fast.txt``). Where a group's local tree alone is
 later than its target, every slice pin gets the same number of delay
-buffers ahead of it. The builder then makes each column's local
-tree, the trees behind the top's clock gate and the ``ring_clk`` tree,
-whose 8 ns period leaves room for a plain tree.
+buffers ahead of it. The builder then makes each group's local tree, the
+trees behind the top's clock gates and the ``ring_clk`` tree, whose 8 ns
+period leaves room for a plain tree.
+
+The chains are sized on placement parasitics, and the routed wires move the
+groups and the slice pins apart by up to 90 ps (run T6). A timing ECO stage
+on the routed database therefore extracts the wires and corrects the tree
+once more, by whole delay buffers at the head of each chain: first every
+slice pin that comes early against the latest, then every group against
+its slice's pin plus the insertion delay. Setup and hold are then repaired,
+and the top is routed again.
 
 9 Throughput
 ============

@@ -29,6 +29,9 @@ S5    swe_slice   signoff run     +20.6        0            -3.4        0       
 T3e   swe_top     clock tree      -142.7       -42,674      -163.1      n/a       n/a    n/a       n/a
 T4    swe_top     global route    -1,017.7     -43,244      -495.7      0         n/a    n/a       n/a
 T5    swe_top     signoff run     -1,708.5     -1,909,000   -94.3       0         0      n/a       n/a
+S6    swe_slice   signoff run     +18.4        0            +16.8       0         0      57,774    7,550 um2
+S7    swe_slice   signoff run     +11.4        0            +10.8       0         0      55,179    7,292 um2
+T6    swe_top     signoff, part   +17.3        0            -39.6       0         n/a    26,686    3,797 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -38,7 +41,10 @@ area its cell area, both without taps and fill. T3e is before the tree
 stage's repair, and T4 before global routing's repair, which was not run.
 S3 and T2 come from commit c44136e, S4 from 9fc8dcb, S5 from bcd7291 and
 T5 from 375afae. T5's TNS is the sign-off command's total over 1,926
-endpoints.
+endpoints. S6 and S7 use the derived outline; S7 (flow 0754796, RTL
+49939e0) is the first slice with SIGNOFF PASS. T6 is the routed top on
+S6's views before the timing ECO stage, run through every check but the
+bench, coverage, mutants, gatesim, DRC, LVS and levels.
 
 2 Records
 =========
@@ -55,3 +61,7 @@ endpoints.
 * ``t4_top_global_route.rst``: wrong insertion targets and the west
   region's overflow into the strips.
 * ``t5_first_routed_top.rst``: the first routed top and its sign-off run.
+* ``s6_s7_derived_outline.rst``: the derived outline, the RTL's register
+  names and the first slice sign-off pass.
+* ``t6_t7_group_tree.rst``: clock groups balanced at both corners, the
+  supply mesh and the timing ECO on the routed top.

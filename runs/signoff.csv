@@ -1,18 +1,18 @@
 name,figure,value
 swe_slice,bench_push_cycles,43139
-swe_slice,cell_area_um2,7109.89
-swe_slice,core_area_um2,20733.9
-swe_slice,die_area_um2,20863.5
+swe_slice,cell_area_um2,7292.42
+swe_slice,core_area_um2,20136.7
+swe_slice,die_area_um2,20262.6
 swe_slice,excepted_endpoints,136
 swe_slice,exceptions,10
-swe_slice,hold_slack_ns,-0.003374
+swe_slice,hold_slack_ns,0.010838
 swe_slice,max_delays_ns,0.888
 swe_slice,period_ns,0.888
-swe_slice,power_mw,55.6193
-swe_slice,setup_slack_ns,0.02057
-swe_slice,synth_cells,50512
-swe_slice,timed_endpoints,26292
-swe_slice,wire_length_um,265558
+swe_slice,power_mw,55.9311
+swe_slice,setup_slack_ns,0.011416
+swe_slice,synth_cells,51114
+swe_slice,timed_endpoints,26288
+swe_slice,wire_length_um,262243
 swe_top,bench_push_cycles,43139
 swe_top,cell_area_um2,3888.02
 swe_top,core_area_um2,202002
