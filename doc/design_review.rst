@@ -115,8 +115,8 @@ The table lists every finding in the order it was raised.
      - medium
      - Macro clock pins scheduled about 40 ps early and keep-outs deep
        enough for the remaining hold buffers.
-     - run S4: 782 hold buffers after the tree and 59 at global routing,
-       sign-off hold at FF -0.004 ps on one scan path
+     - run S7: 1,715 hold buffers after the tree and 93 at global
+       routing, with a hold margin of 15 ps; sign-off hold at FF +10.8 ps
    * - R1
      - With a registered ``dly_ready`` used as a plain ready, a ready
        that falls is seen a cycle late and a delay is lost, or one that
