@@ -11,36 +11,39 @@ sit in one row under the block top `swe_top`.
 
 <img src="runs/pictures/swe_slice_routed.png" alt="Routed swe_slice, M2 to M9" width="240">
 
-The design is **not signed off**. Both levels are routed, have a GDS and
-have been through a complete `signoff run`. The slice's verdict is SIGNOFF
-OPEN, with 26 checks passed and two open items (run S5). The top is a first full pass with wide misses
-in its clock tree, timing and IR drop (run T5).
+The design is **not signed off**. The slice passes sign-off: `signoff run`
+gives SIGNOFF PASS with 27 checks passed (run S7). The top is routed, has
+a GDS and a complete sign-off run that gives SIGNOFF FAIL with 25 checks
+passed, `levels`, `equiv`, `rtl`, LVS and IR drop among them (run T7). Its
+misses are hold on the ring inputs and on 17 scan links, clock and signal
+slew on a few pins, and two DRC markers, each listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Slice figures come from commit `bcd7291` (run S5), top figures from commit
-`375afae` (run T5), both from the sign-off command's own extraction and
-timing and recorded in `runs/signoff.csv`. Figures that touch the SRAMs or
-the slices' views are estimates. [runs/runs.rst](runs/runs.rst) lists every
-run.
+Slice figures come from run S7 (flow at commit `0754796`, RTL at
+`49939e0`), top figures from run T7 (top clock tree and ECO of commit
+`ce9d901` and the first ECO round described in its record), both from the
+sign-off command's own extraction and timing and recorded in
+`runs/signoff.csv`. Figures that touch the SRAMs or the slices' views are
+estimates. [runs/runs.rst](runs/runs.rst) lists every run.
 
 | Target (specification's limit)              | Measured                                   | State |
 |---------------------------------------------|--------------------------------------------|-------|
-| core_clk 888 ps, setup at SS                | slice +20.6 ps (func), +696 ps (shift); top -1,708 ps | slice met, top open |
-| hold at FF (and TT, SS)                     | slice -3.4 ps at FF on one scan link (-2.0 at TT, -0.05 at SS); top -94.3 ps | open |
-| port registers within 44 ps of the mean     | slice 32 ps; top 199 ps; top boundary registers 48 to 114 ps early against the slices | slice met, top open |
-| clock slew 60 ps at TT                      | slice 38.7 ps; top 399 ps on one counter   | slice met, top open |
+| core_clk 888 ps, setup at SS                | slice +11.4 ps (func), +710 ps (shift); top +34.0 ps (func), +200 ps (shift) | met |
+| hold at FF (and TT, SS)                     | slice +10.8 ps at FF (+14.7 TT, +21.2 SS); top -108.2 ps at FF on the ring inputs, -30 ps elsewhere | slice met, top open |
+| port registers within 44 ps of the mean     | slice 34 ps; top 34 ps (core_clk); delay collector's inputs 45 to 71 ps early against the slices at SS | slice and top met, boundary open |
+| clock slew 60 ps at TT                      | slice 37.0 ps; top 66.6 ps on 3 ring_clk pins | slice met, top open |
 | push every 43,500 cycles or fewer           | 43,139 cycles (bench workload)             | met |
-| slice size 26,000 cells (limit 52,000)      | 53,606 placed cells, 50,512 synthesized, LAG_MACS = 8 | within the synthesis limit of 1.5 x 52,000, twice the estimate |
-| top's own size 15,000 cells (limit 30,000)  | 24,512 placed cells before the tree (run T2) | within the limit |
-| slice utilization 52 %                      | 49.8 % (7,183 um2 over 14,414 um2); 52 % gives a 116.532 x 173.88 um slice | derived, outline not yet changed |
-| outline about 4 to 1                        | 1062.72 x 191.16 um (5.6 to 1); 1019.952 x 187.38 um derived at 52 % with the old regions | open: longer than planned |
-| channels of 10 um at most                   | 7.9 um                                     | met |
+| slice size 26,000 cells (limit 52,000)      | 55,179 placed cells, 51,114 synthesized (48,640 logic), LAG_MACS = 8 | within the synthesis limit, twice the estimate |
+| top's own size 15,000 cells (limit 30,000)  | 26,770 placed cells (22,773 logic)         | within the limit |
+| slice utilization 52 %                      | 53.3 % (7,292 um2) on the derived 116.532 x 173.88 um slice | met within 5 points |
+| outline about 4 to 1                        | 1035.072 x 191.16 um (5.4 to 1)            | open: longer than planned |
+| channels of 10 um at most                   | 7.9 um, kept free of signal wires          | met |
 | SLVT at most 25 % of cells                  | 0 % at both levels                         | met |
-| routing M2 to M6 (slice), M2 to M7 (top)    | both routed on their layers, 0 DRC and router markers in the slice | met in the slice; top DRC below |
-| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.48 %; top 3.20 % with the slices at 55.6 mW each (457 mW) | slice met, top open |
-| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 76; top chains 6,160 to 6,164, 4,695 and 809, all shifted in simulation | met |
-| bench, gate-level bench, coverage, mutants  | 11 runs pass on RTL and on both netlists; lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 27/30 and 15/20 (slice), 28/30 and 17/20 (top) | met |
+| routing M2 to M6 (slice), M2 to M7 (top)    | both routed on their layers, 0 router markers; slice DRC clean, top 2 M4 spacing markers | slice met, top open |
+| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.55 %; top 1.75 % at 461 mW         | met |
+| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75; top chains 6,160 to 6,164, 4,697 and 801, all shifted in simulation | met |
+| bench, gate-level bench, coverage, mutants  | 11 runs pass on RTL and on both netlists; lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | met |
 
 ## Layout of the repository
 
@@ -88,8 +91,8 @@ checks: `scan-shift`, `four-state`, `flat-timing`, `utilization`,
 shows it failing on a bad input. It takes about three hours on this
 machine.
 
-Stage targets: `make slice-cts`, `slice-route`, `slice-final`,
-`slice-abstract`, `top-cts`, `top-final`, `flow-pictures`. Each stage
+Stage targets: `make slice-cts`, `slice-route`, `slice-eco`, `slice-final`,
+`slice-abstract`, `top-cts`, `top-eco`, `top-final`, `flow-pictures`. Each stage
 depends on a stamp of its inputs' content, so a new checkout with an
 intact `build/` rebuilds nothing that is unchanged.
 
@@ -97,27 +100,29 @@ intact `build/` rebuilds nothing that is unchanged.
 
 Closed: specification, interface description and integration notes,
 review table (DR1 to DR12, R1 to R5), reference model and vectors, RTL of
-every unit at full size (frozen as of commit `477eb83`), testbench of
-eleven runs, coverage in CI, SDC of both modes at both levels, scan
-stitching at both levels, clock trees, routing, GDS and views of both
-levels, a complete sign-off run of both levels, the project's own checks
-and `make signoff`.
+every unit at full size (frozen as of commit `477eb83`, later changes each
+with a reason from a report), testbench of eleven runs, coverage in CI,
+SDC of both modes at both levels, scan stitching at both levels, clock
+trees, routing, GDS and views of both levels, the derived outline, slice
+sign-off (SIGNOFF PASS, run S7), a complete sign-off run of the top, the
+project's own checks and `make signoff`.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top's clock tree is balanced at SS only. Its delay chains drift
-  apart at FF, so hold repair strung hold cells onto setup paths (setup
-  -1,708 ps), the IQ port registers spread by 199 ps, and the boundary
-  registers are 48 to 114 ps early against the slices (run T5).
-- The top's IR drop is 3.20 % against 2.0 %: the bump array assumed in the
-  integration notes is too sparse for 457 mW.
-- The slice: one scan link misses hold by 3.4 ps at FF.
-- `rtl` at both levels pairs registers of unpacked arrays wrongly, because
-  synthesis names them as wide words (runs S5, T5). At the top, `equiv`
-  and `rtl` also report the scan stitch's rewiring of `u_slice0/scan_in[4]`
-  and one register, `u_regress.sum[9]`, that is not yet explained; the
-  gate-level bench passes on the routed top.
-- The block outline is longer than the planned 4 to 1 (ratio 5.6), and
-  the derived 52 % outline is not yet laid out.
+- Top hold: the 17 ring input registers miss by up to 108 ps, because the
+  first ECO round chose its port reference before reading the extracted
+  wires, and 17 scan links miss by up to 30 ps after the ECO's new
+  routing. `flow/flow.mk` now runs a second, corrected ECO round, which has
+  not been taken to sign-off yet.
+- Top slew: 3 ring_clk leaf pins at 66.6 ps against 60 ps, and 6 long-wire
+  repeaters over 320 ps.
+- Top DRC: 2 M4 spacing markers beside the west clock pins.
+- Flat timing across the hierarchy: hold -29.6 ps at FF on 113 endpoints,
+  and the delay collector's input registers beside slices 3 to 7 are up to
+  71 ps early against the slices' port registers at SS.
+- The block outline is longer than the planned 4 to 1 (ratio 5.4).
+- The tree stage and the ECO stage share procedures that are written
+  twice (`flow/swe_top/clock_tree.tcl`, `flow/timing_eco.tcl`), and the
+  repair section of the two clock-tree scripts repeats.
 - Mutant survivors, listed in `doc/verification.rst`.
 - The change order (not started).
