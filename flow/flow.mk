@@ -129,8 +129,8 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(STAMPS)/slice_route
 
 # Timing repair on the extracted routed slice, routed again where it changed
 $(SLICE_RESULTS)/5_2_eco.odb: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice_eco.sha
-	$(call SLICE_RUN,extract.tcl,5_2_extract) NUM_CORES=$(ROUTE_THREADS)
-	$(call SLICE_RUN,timing_eco.tcl,5_2_eco) NUM_CORES=$(ROUTE_THREADS)
+	$(call SLICE_RUN,extract.tcl,5_2_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_route
+	$(call SLICE_RUN,timing_eco.tcl,5_2_eco) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_route ECO_OUTPUT=5_2_eco
 	test -f $@
 
 $(SLICE_OUT)/final.odb: $(SLICE_RESULTS)/5_2_eco.odb $(STAMPS)/slice_final.sha
@@ -199,7 +199,7 @@ top-place:        $(TOP_RESULTS)/3_place.odb
 top-cts:          $(TOP_RESULTS)/4_cts.odb
 top-grt:          $(TOP_RESULTS)/5_1_grt.odb
 top-route:        $(TOP_RESULTS)/5_route.odb
-top-eco:          $(TOP_RESULTS)/5_2_eco.odb
+top-eco:          $(TOP_RESULTS)/5_3_eco.odb
 top-final:        $(TOP_OUT)/final.odb
 
 # Synthesis, the slices by their views
@@ -241,15 +241,20 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top_route.sha
 	$(call TOP_RUN,detail_route.tcl,5_route) NUM_CORES=$(ROUTE_THREADS)
 	test -f $@
 
-# Clock groups and timing repaired on the extracted routed top, routed again
-# where it changed
+# Clock groups and timing repaired on the extracted routed top, which is
+# routed again. A second round repairs what the new routing moved (run T7).
 $(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco.sha
-	$(call TOP_RUN,extract.tcl,5_2_extract) NUM_CORES=$(ROUTE_THREADS)
-	$(call TOP_RUN,timing_eco.tcl,5_2_eco) NUM_CORES=$(ROUTE_THREADS)
+	$(call TOP_RUN,extract.tcl,5_2_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_route
+	$(call TOP_RUN,timing_eco.tcl,5_2_eco) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_route ECO_OUTPUT=5_2_eco
 	test -f $@
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_2_eco.odb $(STAMPS)/top_final.sha
-	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_2_eco
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_eco.odb $(STAMPS)/top_eco.sha
+	$(call TOP_RUN,extract.tcl,5_3_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_2_eco
+	$(call TOP_RUN,timing_eco.tcl,5_3_eco) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_eco
+	test -f $@
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_3_eco.odb $(STAMPS)/top_final.sha
+	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_3_eco
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(SLICE_OUT)/final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/final.gds

@@ -4,7 +4,7 @@
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-load_stage $::env(RESULTS_DIR)/5_route.odb $::env(SDC_FILE)
+load_stage $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -54,8 +54,8 @@ proc route_changes {before name} {
   set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
   pin_access
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_${name}_drc.rpt -or_seed 42 -verbose 1
-  file copy -force $::env(REPORTS_DIR)/5_2_${name}_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/${name}_drc.rpt -or_seed 42 -verbose 1
+  file copy -force $::env(REPORTS_DIR)/${name}_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
 }
 
 # Unchanged cells stay where they are; only new and resized cells move.
@@ -79,8 +79,15 @@ proc unlock {locked} {
 # Parasitics extracted from this database in a session of their own, once
 # for each corner
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read, so they are read again on
+# the extracted wires. (Read on no parasitics, they chose another ring_clk
+# register and left the ring inputs 108 ps short of hold in run T7.)
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage "routed, extracted"
 
 # ==============================================================================
@@ -124,8 +131,13 @@ if {[info exists ::env(CLOCK_GROUP_ECO)] && $::env(CLOCK_GROUP_ECO)} {
 
   # A delay buffer at the head of a chain, between its source net and the
   # first load, placed beside that load
-  proc head_buffer {name source load} {
+  proc head_buffer {prefix source load} {
     set block  [ord::get_db_block]
+    set serial 0
+    while {[$block findInst $prefix$serial] ne "NULL"} {
+      incr serial
+    }
+    set name   $prefix$serial
     set buffer [odb::dbInst_create $block $::delay_master $name]
     $buffer setLocation {*}[[$load getInst] getLocation]
     $buffer setPlacementStatus PLACED
@@ -176,7 +188,7 @@ if {[info exists ::env(CLOCK_GROUP_ECO)] && $::env(CLOCK_GROUP_ECO)} {
         set load [$driver findITerm A]
       }
       for {set count 0} {$count < $added} {incr count} {
-        set load [[head_buffer slice_delay_${index}_eco$count [$load getNet] $load] findITerm A]
+        set load [[head_buffer slice_delay_${index}_eco [$load getNet] $load] findITerm A]
       }
     }
     set slow [expr {$slow + $added * $step_slow + $insertion_slow}]
@@ -216,26 +228,38 @@ if {[info exists ::env(CLOCK_GROUP_ECO)] && $::env(CLOCK_GROUP_ECO)} {
   }
   foreach {group driver} $drivers {
 
-    # The chain from its head, next to the tap, down to its driver
+    # The chain from its head, next to the tap, down to its driver: buffers
+    # each of which drives the next alone. Repair may have added repeaters
+    # on the wire to a distant group.
     set chain [list $driver]
     while 1 {
       set input [[lindex $chain 0] findITerm A]
-      set upstream ""
       if {[$input getNet] eq "NULL"} {
         error "clock chain of group $group is open at [[lindex $chain 0] getName]"
       }
+      set upstream ""
       foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match chain_${group}_* [[$iterm getInst] getName]]} {
+        if {[$iterm isOutputSignal]} {
           set upstream [$iterm getInst]
         }
       }
-      if {$upstream eq ""} {
+      if {$upstream eq "" || [llength [[$input getNet] getITerms]] != 2
+          || ![string match BUF* [[$upstream getMaster] getName]]} {
         break
       }
       set chain [linsert $chain 0 $upstream]
     }
     set head   [lindex $chain 0]
     set source [[$head findITerm A] getNet]
+
+    # Delay buffers stand at the head of the chain.
+    set length 0
+    foreach inst $chain {
+      if {![regexp "^chain_${group}_(\[1-9\]\[0-9\]*|eco\[0-9\]+)\$" [$inst getName]]} {
+        break
+      }
+      incr length
+    }
 
     set slow 0.0
     set fast 0.0
@@ -250,7 +274,6 @@ if {[info exists ::env(CLOCK_GROUP_ECO)] && $::env(CLOCK_GROUP_ECO)} {
     set column [expr {[string match west* $group] ? "west" : [lindex [split $group _] 0]}]
     lassign [dict get $targets $column] slow_target fast_target
 
-    set length [llength [lsearch -all -inline -not -regexp [lmap inst $chain {$inst getName}] {_(0|cross)$}]]
     set best_change 0
     set best_error  [expr {max(abs($slow - $slow_target), abs($fast - $fast_target))}]
     for {set change [expr {-$length}]} {$change <= 4} {incr change} {
@@ -265,7 +288,7 @@ if {[info exists ::env(CLOCK_GROUP_ECO)] && $::env(CLOCK_GROUP_ECO)} {
             $group $slow $slow_target $fast $fast_target $length $best_change]
 
     for {set count 0} {$count < $best_change} {incr count} {
-      set head [head_buffer chain_${group}_eco$count $source [$head findITerm A]]
+      set head [head_buffer chain_${group}_eco $source [$head findITerm A]]
     }
     for {set count 0} {$count < -$best_change} {incr count} {
       set next [lindex $chain [expr {$count + 1}]]
@@ -301,10 +324,11 @@ if {![info exists before]} {
   set before [net_pins]
   set locked [lock_placed]
 }
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 unlock $locked
-route_changes $before eco
+route_changes $before $::env(ECO_OUTPUT)
 
-write_db $::env(RESULTS_DIR)/5_2_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -18,9 +18,10 @@ export HOLD_SLACK_MARGIN   = 10
 export HOLD_PROTECTS_SETUP = 1
 
 # Clock groups corrected and timing repaired on the extracted routed
-# database, with this hold margin
+# database, with this hold margin. The new routing after each round moved
+# hold by up to 30 ps (run T7).
 export CLOCK_GROUP_ECO = 1
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 20
 
 # Reset pins that bypass their synchronizers in shift mode, with their clocks
 export SHIFT_DATA_RESETS = core_rst_n core_clk ring_rst_n ring_clk
