@@ -190,6 +190,19 @@ foreach name [slew_violators] {
 report_check_types -max_slew -violators -max_count 20
 set_max_transition 320.0 [current_design]
 
+# The wide nets and their drivers stay out of the repairs below. Design
+# repair reads them on the narrow wires' parasitics and put a BUFx2 behind
+# each new BUFx16f in run T11, whose new net then took the long wire without
+# the wide rule (net7793, 3,739 ohm and 45 fF at SS, -56.0 ps of setup).
+set wide_drivers {}
+foreach net $widened {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+    lappend wide_drivers [get_cells -of_objects $pin]
+  }
+}
+set_dont_touch [get_nets $widened]
+set_dont_touch $wide_drivers
+
 # Setup repair alone stopped in the global router's callbacks (signal 11)
 # three times, as in the fix stage, where design repair run first leaves
 # them in order.
@@ -242,6 +255,8 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
 report_checks -scenes fast -path_delay min -to $crossing_endpoints -format end -group_path_count 3
 unset_clock_uncertainty -hold $crossing_clock_pins
+unset_dont_touch [get_nets $widened]
+unset_dont_touch $wide_drivers
 report_stage "sized, before routing"
 report_checks -scenes slow -path_delay max -group_path_count 3 -format end
 report_checks -scenes fast -path_delay min -group_path_count 3 -format end

@@ -42,7 +42,7 @@ FORCE:
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-grt
 .PHONY: slice-route slice-eco slice-final slice-abstract slice-ci
-.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-eco top-fix top-close top-final
+.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-eco top-fix top-close top-hold top-final
 .PHONY: flow-pictures
 
 # ==============================================================================
@@ -192,6 +192,7 @@ $(eval $(call stamp_rule,top_route,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_r
 $(eval $(call stamp_rule,top_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/timing_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|ECO_HOLD_MARGIN|CLOCK_GROUP_ECO|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_fix,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/fix_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl,$(TOP_STAGES),FIX_HOLD_MARGIN|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl $(PROJECT_ROOT)/flow/gds_stable.py $(SLICE_OUT)/final.gds,$(TOP_STAGES),NONE))
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb
@@ -205,6 +206,7 @@ top-route:        $(TOP_RESULTS)/5_route.odb
 top-eco:          $(TOP_RESULTS)/5_2_eco.odb
 top-fix:          $(TOP_RESULTS)/5_3_fix.odb
 top-close:        $(TOP_RESULTS)/5_4_close.odb
+top-hold:         $(TOP_RESULTS)/5_5_hold.odb
 top-final:        $(TOP_OUT)/final.odb
 
 # Synthesis, the slices by their views
@@ -265,8 +267,15 @@ $(TOP_RESULTS)/5_4_close.odb: $(TOP_RESULTS)/5_3_fix.odb $(STAMPS)/top_close.sha
 	$(call TOP_RUN,close_eco.tcl,5_4_close) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_3_fix ECO_OUTPUT=5_4_close
 	test -f $@
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_4_close.odb $(STAMPS)/top_final.sha
-	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_4_close
+# The closing stage's wide clock net moves its group's arrival once routed,
+# so hold is repaired once more on the extracted result (run T11).
+$(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_close.odb $(STAMPS)/top_hold.sha
+	$(call TOP_RUN,extract.tcl,5_5_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close
+	$(call TOP_RUN,hold_eco.tcl,5_5_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close ECO_OUTPUT=5_5_hold
+	test -f $@
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_5_hold.odb $(STAMPS)/top_final.sha
+	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_5_hold
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(SLICE_OUT)/final.gds
 	klayout -zz -r $(PROJECT_ROOT)/flow/gds_stable.py -rd gds=$(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb

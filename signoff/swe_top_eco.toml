@@ -21,7 +21,7 @@ gds   = "$eco/top/final.gds"
 # The change lies inside the slices, so the top's netlist, placement and
 # wiring stay exactly as in the base top.
 [frozen]
-start  = "$base/final.odb"
+start  = "$base/results/6_final.def"
 keep   = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 

@@ -30,8 +30,10 @@ export ECO_HOLD_MARGIN = 10
 export FIX_HOLD_MARGIN = 10
 
 # A lane whose port registers are clocked this many ps after the mean port
-# register loses one delay buffer in the closing stage
-export LANE_CLOCK_TRIM = 25
+# register loses one delay buffer in the closing stage. Sign-off read the
+# worst register of a lane 25 ps further out than the stage's lane mean
+# (lane 2 in run T11: +22.6 ps in the stage, 47.8 ps at sign-off).
+export LANE_CLOCK_TRIM = 15
 
 # The closing stage's setup margin: repair before routing read +0.1 ps in
 # run T10, with no room for the rerouted nets
