@@ -178,7 +178,7 @@ the pin.
 The kit's extraction rules hold a single process corner. The three SPEF
 files of a level therefore carry the same parasitics. In the first views
 runs, on run S8's slice and on the changed slice, and in the top's, on run
-T11's database and on the top merged with the changed slice, they differed
+T12's database and on the top merged with the changed slice, they differed
 only in the date in their header. Corner differences come from the cell libraries
 alone.
 

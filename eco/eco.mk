@@ -168,7 +168,7 @@ ECO_TOP := $(ECO_OUT)/top
 
 eco-top: $(ECO_TOP)/final.odb
 
-$(ECO_TOP)/final.odb: $(ECO_FLOW)/final.odb $(ECO_VIEWS)/swe_slice_slow.lib
+$(ECO_TOP)/final.odb: $(ECO_FLOW)/final.odb $(ECO_VIEWS)/swe_slice_slow.lib $(TOP_OUT)/final.odb
 	cmp $(SLICE_VIEWS)/swe_slice.lef $(ECO_VIEWS)/swe_slice.lef
 	mkdir -p $(ECO_TOP)/results $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_TOP)/objects
 	cp $(TOP_RESULTS)/6_final.def $(ECO_TOP)/results/6_final.def

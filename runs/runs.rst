@@ -39,6 +39,7 @@ T9    swe_top     signoff run     -62.3        -162         +8.5        0       
 E1    swe_slice   signoff run     +15.7        0            +9.7        0         0      54,979    7,275 um2
 T10   swe_top     closing stage   +0.1         0            +10.0       0         8      26,721    3,813 um2
 T11   swe_top     signoff run     -56.0        -164.5       -12.7       0         0      26,864    3,825 um2
+T12   swe_top     signoff run     +20.0        0            +7.4        0         0      26,860    3,825 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -67,7 +68,10 @@ flow's extraction before routing, and DRC counts the markers that its
 routing left, so it has no final database. T11 is the closing stage
 again, with the wide rule on M6 and M7 only and resized cells legalized,
 routed to 0 markers and run through sign-off (stage of 6af36ab on T9's
-fix-stage database).
+fix-stage database). T12 is the closing stage with its wide nets kept out
+of repair and the hold stage after it (a25a8be, on T9's fix-stage
+database), the top's first SIGNOFF PASS; its cell count is the hold
+stage's before routing.
 
 2 Records
 =========
@@ -99,6 +103,9 @@ fix-stage database).
   routing and its sign-off.
 * ``t11_closing_stage.rst``: T10's markers explained, the closing stage
   routed clean, T11's sign-off and the cause of its setup and slew misses.
+* ``t12_closing_and_hold.rst``: the wide nets kept out of repair, the
+  lane trim at 15 ps, the hold stage on routed parasitics and the top's
+  first sign-off pass.
 
 3 Report excerpts
 =================
@@ -114,4 +121,5 @@ example::
 
 ``swe_slice_S8.txt`` comes from the command rerun on S8's database on
 2026-12-24 (SIGNOFF PASS, 29 checks passed), ``swe_slice_eco_E1.txt`` from
-E1's run in the patched copy, and ``swe_top_T11.txt`` from T11's run.
+E1's run in the patched copy, and ``swe_top_T11.txt`` and
+``swe_top_T12.txt`` from T11's and T12's runs.

@@ -28,16 +28,16 @@ swe_slice_eco,synth_cells,50519
 swe_slice_eco,timed_endpoints,26288
 swe_slice_eco,wire_length_um,256538
 swe_top,bench_push_cycles,43139
-swe_top,cell_area_um2,3824.92
+swe_top,cell_area_um2,3824.77
 swe_top,core_area_um2,200200
 swe_top,die_area_um2,201172
 swe_top,excepted_endpoints,658
 swe_top,exceptions,22
-swe_top,hold_slack_ns,-0.01274
+swe_top,hold_slack_ns,0.007435
 swe_top,max_delays_ns,12.888
 swe_top,period_ns,0.888
-swe_top,power_mw,459.925
-swe_top,setup_slack_ns,-0.056036
+swe_top,power_mw,459.933
+swe_top,setup_slack_ns,0.020032
 swe_top,synth_cells,23816
 swe_top,timed_endpoints,21096
-swe_top,wire_length_um,210684
+swe_top,wire_length_um,210717
