@@ -767,6 +767,17 @@ router is run pass by pass on those nets, on worker grids at offsets 0 and
 scan input without an access point in runs T8 and T9 (DRT-1231). The stage
 fails if any marker remains.
 
+Two more stages close the top in the same way. The closing stage removes
+the head buffer of any IQ lane's south chain whose port registers are
+clocked more than 15 ps after the mean of the top's port registers, sizes
+up the drivers of long strip-to-strip nets and routes the nets that stay
+over 80 % of the slew limit with wires three times as wide on M6 and M7.
+Those nets and their drivers are kept out of its design, setup and hold
+repair, which would otherwise buffer them on the narrow wires' parasitics
+(run T11). A wide clock net moves its group's arrival once routed, so the
+hold stage repairs hold once more on the closing stage's extracted result
+and routes only the changed nets again (run T12).
+
 9 Throughput
 ============
 

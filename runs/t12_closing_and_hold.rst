@@ -103,3 +103,32 @@ The worst setup and hold paths now both end at
 ``u_iq_sched.beat_depth`` from the ``iq_first`` input, whose budget the
 specification fixes. Excerpts of the run's reports are in
 ``runs/excerpts/swe_top_T12.txt``.
+
+5 Own checks on T12 with S8
+===========================
+
+The project's own checks ran on the two sign-off runs' outputs (S8 and
+T12). The table gives their results.
+
+=====================  ===========================================================  ======
+Check                  Result                                                       State
+=====================  ===========================================================  ======
+flat timing            setup +2.3 ps at SS (func), +305.7 ps (shift); hold +4.5 ps  pass
+                       at FF in both modes; worst crossing +12.8 ps at FF,
+                       ``u_slice1`` ``dly_data[15]`` to ``u_dly_collect.in_data
+                       [36]``, no failing crossing of 930
+port skew, boundary    the delay collector's input registers beside slices 0, 3,    fail
+                       4, 6 and 7 are 45.1 to 54.2 ps early at SS against the
+                       slices' port registers (limit 44.4); FF passes
+IR split               VDD 0.455 + 1.699 = 2.155 %, VSS 0.656 + 1.569 = 2.225 %    pass
+SLVT share             0.0 % of the top's cells (LVT 35.2 %, RVT 64.8 %)           pass
+scan shift             all 10 chains of the top (6,160 to 6,164 flops through the   pass
+                       slices, 4,699 and 801) and both chain reports
+four-state             4 control outputs, 300 samples each                          pass
+=====================  ===========================================================  ======
+
+The boundary port skew is the one own check that fails. In T11 it read
+slices 0, 3 and 4 (54.2, 45.1 and 46.1 ps); T12 adds slices 6 and 7 at
+46.2 and 45.5 ps. The north clock groups that carry these registers
+arrive ahead of the slices' published insertion delay, and a later clock
+at those groups is the next change, against the crossings' hold at FF.
