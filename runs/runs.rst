@@ -123,3 +123,24 @@ example::
 2026-12-24 (SIGNOFF PASS, 29 checks passed), ``swe_slice_eco_E1.txt`` from
 E1's run in the patched copy, and ``swe_top_T11.txt`` and
 ``swe_top_T12.txt`` from T11's and T12's runs.
+
+4 Release runs
+==============
+
+``signoff run NAME.toml --release`` applies the release bars, under which
+an open item fails. It ran on 2026-12-24 and 2026-12-25 on the databases
+of S8 and E1, each with a folder of its own (``--out``), at three jobs.
+The table gives the command's last lines.
+
+=================  ==================================================================
+Configuration      Verdict
+=================  ==================================================================
+``swe_slice``      SIGNOFF PASS swe_slice: 29 passed; not applicable: frozen,
+                   antenna, rebuilt, levels, faults
+``swe_slice_eco``  SIGNOFF PASS swe_slice_eco: 29 passed; not applicable: lock,
+                   antenna, rebuilt, levels, faults (run in the patched copy,
+                   where the lock comparison does not apply)
+``swe_top``        not run: a top run takes about 95 minutes at eight jobs, and
+                   the boundary port skew of the project's own check is open
+``swe_top_eco``    not run, as for ``swe_top``
+=================  ==================================================================
