@@ -6,15 +6,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
 set ::clock_tree_built 1
-load_stage $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(SDC_FILE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  M4-$::env(MAX_ROUTING_LAYER)
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
-}
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_extracted $::env(ECO_INPUT)
 report_stage "routed, extracted"
 
 # ==============================================================================

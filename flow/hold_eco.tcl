@@ -6,15 +6,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
 set ::clock_tree_built 1
-load_stage $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(SDC_FILE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  M4-$::env(MAX_ROUTING_LAYER)
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
-}
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+load_extracted $::env(ECO_INPUT)
 free_shift_paths $::env(SHIFT_DATA_RESETS)
 report_stage "closed, extracted"
 report_check_types -max_slew -max_capacitance -violators -max_count 20
@@ -22,10 +14,7 @@ report_check_types -max_slew -max_capacitance -violators -max_count 20
 set block   [ord::get_db_block]
 set before  [net_pins]
 set locked  [lock_placed]
-set masters [dict create]
-foreach inst $locked {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [masters_of $locked]
 
 # ==============================================================================
 # Wide nets
@@ -76,21 +65,7 @@ if {[llength $wide_nets] > 0} {
 report_stage "repaired, before routing"
 report_paths
 
-# Resized cells are legalized with the new ones, as in the closing stage
-set unlocked 0
-foreach inst $locked {
-  if {[$inst getMaster] ne "NULL" &&
-      [[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-    incr unlocked
-  }
-}
-puts "Resized cells to legalize: $unlocked"
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-check_placement -verbose
-unlock_placed $locked
+legalize_resized $locked $masters
 
 # ==============================================================================
 # Incremental routing

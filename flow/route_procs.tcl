@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# route_procs.tcl : incremental routing of changed nets
+# route_procs.tcl : loading, legalization and routing of routed stages
 # ------------------------------------------------------------------------------
 
 # Each net's pins with their cells' masters and places
@@ -78,4 +78,50 @@ proc route_nets {names stage} {
   }
   close [open $report w]
   file copy -force $report $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+
+# ==============================================================================
+# Routed stages
+# ==============================================================================
+
+# A routed database with the parasitics extracted from it
+proc load_extracted {input} {
+  load_stage $::env(RESULTS_DIR)/$input.odb $::env(SDC_FILE)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  M4-$::env(MAX_ROUTING_LAYER)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc masters_of {insts} {
+  set masters [dict create]
+  foreach inst $insts {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# A resized cell keeps its lock, and locked it stayed where the smaller
+# cell stood: in run T10 and the first try of T11 two BUFx16f overlapped
+# their neighbours, and the router left M1 shorts there. Resized cells are
+# legalized with the new ones.
+proc legalize_resized {locked masters} {
+  set unlocked 0
+  foreach inst $locked {
+    if {[$inst getMaster] ne "NULL" &&
+        [[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      incr unlocked
+    }
+  }
+  puts "Resized cells to legalize: $unlocked"
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  # The fixed cells were placed without padding, so the check runs with none.
+  set_placement_padding -global -left 0 -right 0
+  check_placement -verbose
+  unlock_placed $locked
 }

@@ -35,6 +35,12 @@ export FIX_HOLD_MARGIN = 10
 # (lane 2 in run T11: +22.6 ps in the stage, 47.8 ps at sign-off).
 export LANE_CLOCK_TRIM = 15
 
+# A north group whose registers lie this many ps from their slice's port
+# registers gets slower chain buffers in the closing stage. The limit is
+# 44.4 ps, and the group's arrivals move by a few ps once its nets are
+# routed again.
+export NORTH_CLOCK_TRIM = 35
+
 # The closing stage's setup margin: repair before routing read +0.1 ps in
 # run T10, with no room for the rerouted nets
 export CLOSE_SETUP_MARGIN = 5
