@@ -769,20 +769,21 @@ fails if any marker remains.
 
 Two more stages close the top in the same way. The closing stage removes
 the head buffer of any IQ lane's south chain whose port registers are
-clocked more than 15 ps after the mean of the top's port registers. A
-north group whose registers lie more than 35 ps from its slice's pin
-arrival plus the slice's mean port register insertion, at SS or FF, has up
-to two BUFx4 of its chain changed to the hold buffer master (HB1 to HB4)
-that brings the group closest to that reference, since whole delay
-buffers of about 30 ps left the delay collector's registers beside five
-slices 45 to 54 ps early at SS (run T12). The stage then sizes up the
-drivers of long strip-to-strip nets and routes the nets that stay
+clocked more than 15 ps after the mean of the top's port registers, sizes
+up the drivers of long strip-to-strip nets and routes the nets that stay
 over 80 % of the slew limit with wires three times as wide on M6 and M7.
 Those nets and their drivers are kept out of its design, setup and hold
 repair, which would otherwise buffer them on the narrow wires' parasitics
 (run T11). A wide clock net moves its group's arrival once routed, so the
 hold stage repairs hold once more on the closing stage's extracted result
-and routes only the changed nets again (run T12).
+and routes only the changed nets again (run T12). Before that repair it
+trims the north groups. Whole delay buffers of about 30 ps and the wide
+crossing nets left the delay collector's registers beside five slices 45
+to 54 ps early at SS in run T12, against 44.4. A north group whose
+registers lie more than 35 ps from its slice's pin arrival plus the
+slice's mean port register insertion, at SS or FF, has up to two of the
+delay buffers beside its tap changed to the hold buffer master (HB1 to
+HB4) that brings the group closest to that reference.
 
 9 Throughput
 ============

@@ -86,137 +86,6 @@ dict for {lane arrivals} $lane_arrivals {
 }
 
 # ==============================================================================
-# North clock trim
-# ==============================================================================
-
-# Each north group's chain was set on the tree's estimated wires. Routed,
-# the delay collector's registers beside slices 0, 3, 4, 6 and 7 came
-# 45.1 to 54.2 ps ahead of the slices' port registers at SS (run T12, limit
-# 44.4). Where a north group's registers lie more than NORTH_CLOCK_TRIM
-# from the slice's pin arrival plus its published insertion delay, at SS
-# or FF, up to two BUFx4 of its chain take the hold buffer master that
-# brings the group closest to that reference at both corners. On a chain
-# buffer's load of about 0.7 fF, HB1 to HB4 read -3 to +31 ps against
-# BUFx4 in the kit's SS Liberty.
-set insertion_slow [expr {[read_insertion slow] / $::late_derate}]
-set insertion_fast [expr {[read_insertion fast] / $::late_derate}]
-puts [format "Slice core_clk insertion %.1f ps at SS, %.1f ps at FF" $insertion_slow $insertion_fast]
-
-proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
-}
-proc is_flip_flop {inst} {
-  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
-}
-
-# The top's core_clk registers behind a slice's pins, north of the slice
-proc north_registers {slice} {
-  set top [[$slice getBBox] yMax]
-  set found {}
-  foreach iterm [$slice getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" ||
-        [[$iterm getMTerm] getName] in {core_clk ring_clk}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      set others [loads_through $net is_repeater is_flip_flop]
-    } else {
-      set others [lsearch -all -inline -not [lmap driver [$net getITerms] {
-                    expr {[$driver isOutputSignal] ? $driver : ""}
-                  }] ""]
-    }
-    foreach other $others {
-      set inst [$other getInst]
-      if {![is_flip_flop $inst] || [lindex [$inst getLocation] 1] <= $top || $inst in $found} {
-        continue
-      }
-      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
-      if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-# Largest distance of the registers from the slice's reference, at SS or FF
-proc north_offset {slice registers} {
-  global insertion_slow insertion_fast
-  set pin       [get_pins [$slice getName]/core_clk]
-  set reference [list [expr {[arrival_slow $pin] + $insertion_slow}] [expr {[arrival_fast $pin] + $insertion_fast}]]
-  set worst 0.0
-  foreach inst $registers {
-    set clock_pin [get_pins [$inst getName]/CLK]
-    foreach offset [list [expr {[arrival_slow $clock_pin] - [lindex $reference 0]}] \
-                         [expr {[arrival_fast $clock_pin] - [lindex $reference 1]}]] {
-      if {abs($offset) > abs($worst)} {
-        set worst $offset
-      }
-    }
-  }
-  return $worst
-}
-
-set delay_masters {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
-                   HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set north_trimmed {}
-for {set column 0} {$column < 8} {incr column} {
-  set slice [$block findInst u_slice$column]
-  if {$slice eq "NULL"} {
-    error "no slice u_slice$column"
-  }
-  set registers [north_registers $slice]
-  if {![llength $registers]} {
-    error "no core_clk register north of u_slice$column"
-  }
-  set worst [north_offset $slice $registers]
-  puts [format "North group %d: %d registers, worst %+.1f ps from the slice's port registers" \
-          $column [llength $registers] $worst]
-  if {abs($worst) <= $::env(NORTH_CLOCK_TRIM)} {
-    continue
-  }
-
-  # Delay buffers beside the tap first, then the group's driver
-  set heads  {}
-  set driver {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
-      continue
-    }
-    if {[$inst getName] eq "chain_${column}_north_0"} {
-      set driver $inst
-    } elseif {[regexp "^chain_${column}_north_\\d+\$" [$inst getName]]} {
-      lappend heads $inst
-    }
-  }
-  foreach inst [lrange [concat $heads $driver] 0 1] {
-    set best_master BUFx4_ASAP7_75t_L
-    set best_worst  $worst
-    foreach master $delay_masters {
-      replace_cell [get_cells [$inst getName]] $master
-      set trial [north_offset $slice $registers]
-      if {abs($trial) < abs($best_worst) - 2.0} {
-        set best_master $master
-        set best_worst  $trial
-      }
-    }
-    replace_cell [get_cells [$inst getName]] $best_master
-    if {$best_master ne "BUFx4_ASAP7_75t_L"} {
-      puts [format "North group %d: %s to %s, worst %+.1f ps" $column [$inst getName] $best_master $best_worst]
-      lappend north_trimmed [$inst getName]
-      set worst $best_worst
-    }
-    if {abs($worst) <= $::env(NORTH_CLOCK_TRIM)} {
-      break
-    }
-  }
-}
-if {[llength $north_trimmed]} {
-  set_dont_touch [get_cells $north_trimmed]
-}
-
-# ==============================================================================
 # Slew and setup by sizing
 # ==============================================================================
 
@@ -336,6 +205,12 @@ repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -repair_tns 100 \
 # (run T9 with S8) read four crossings from slice 7's delay outputs at
 # -4.2 ps at FF, where the top, timed with the slice's view, read +8.5 ps
 # or more.
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc is_flip_flop {inst} {
+  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
+}
 set crossing_endpoints  {}
 set crossing_clock_pins {}
 foreach inst [$block getInsts] {
@@ -371,9 +246,6 @@ report_checks -scenes fast -path_delay min -to $crossing_endpoints -format end -
 unset_clock_uncertainty -hold $crossing_clock_pins
 unset_dont_touch [get_nets $widened]
 unset_dont_touch $wide_drivers
-if {[llength $north_trimmed]} {
-  unset_dont_touch [get_cells $north_trimmed]
-}
 report_stage "sized, before routing"
 report_checks -scenes slow -path_delay max -group_path_count 3 -format end
 report_checks -scenes fast -path_delay min -group_path_count 3 -format end
@@ -414,7 +286,7 @@ foreach net $widened {
 # ==============================================================================
 
 set changed [lsort -unique [concat [changed_nets $before [net_pins]] $widened]]
-puts "Clock buffers removed [llength $trimmed], chain buffers slowed [llength $north_trimmed], drivers sized [llength $resized], wide nets [llength $widened], nets to route again [llength $changed]"
+puts "Clock buffers removed [llength $trimmed], drivers sized [llength $resized], wide nets [llength $widened], nets to route again [llength $changed]"
 route_nets $changed $::env(ECO_OUTPUT)
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -191,8 +191,8 @@ $(eval $(call stamp_rule,top_grt,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/clock_proc
 $(eval $(call stamp_rule,top_route,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_route.tcl,$(TOP_STAGES),NONE))
 $(eval $(call stamp_rule,top_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/timing_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|ECO_HOLD_MARGIN|CLOCK_GROUP_ECO|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_fix,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/fix_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|SHIFT_DATA_RESETS))
-$(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|NORTH_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
-$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl,$(TOP_STAGES),FIX_HOLD_MARGIN|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl,$(TOP_STAGES),FIX_HOLD_MARGIN|NORTH_CLOCK_TRIM|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl $(PROJECT_ROOT)/flow/gds_stable.py $(SLICE_OUT)/final.gds,$(TOP_STAGES),NONE))
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# hold_eco.tcl : last repair on the extracted closing stage
+# hold_eco.tcl : north clock trim and last repair on the closing stage
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
@@ -41,6 +41,148 @@ if {[llength $wide_nets] > 0} {
 }
 
 # ==============================================================================
+# North clock trim
+# ==============================================================================
+
+# The delay collector's registers beside a slice are clocked against the
+# slice's port registers. The timing ECO stage sets each north group's
+# chain by whole buffers of about 30 ps, and the closing stage's wide
+# crossing nets bring the north groups earlier once routed (run T11). In
+# run T12 the collectors beside slices 0, 3, 4, 6 and 7 came 45.1 to
+# 54.2 ps ahead of their slices' port registers at SS, against 44.4. Where
+# a north group's registers lie more than NORTH_CLOCK_TRIM from the slice's
+# pin arrival plus its published insertion delay, at SS or FF, up to two
+# delay buffers beside the tap (BUFx4) take the hold buffer master that
+# brings the group closest to that reference at both corners. On such a
+# buffer's load of about 0.7 fF, HB1 to HB4 read -3 to +31 ps against
+# BUFx4 in the kit's SS Liberty. The wide nets and the groups' drivers
+# behind them are left as routed.
+set insertion_slow [expr {[read_insertion slow] / $::late_derate}]
+set insertion_fast [expr {[read_insertion fast] / $::late_derate}]
+puts [format "Slice core_clk insertion %.1f ps at SS, %.1f ps at FF" $insertion_slow $insertion_fast]
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc is_flip_flop {inst} {
+  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
+}
+
+# The top's core_clk registers behind a slice's pins, north of the slice
+proc north_registers {slice} {
+  set top [[$slice getBBox] yMax]
+  set found {}
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" ||
+        [[$iterm getMTerm] getName] in {core_clk ring_clk}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set others [loads_through $net is_repeater is_flip_flop]
+    } else {
+      set others [lsearch -all -inline -not [lmap driver [$net getITerms] {
+                    expr {[$driver isOutputSignal] ? $driver : ""}
+                  }] ""]
+    }
+    foreach other $others {
+      set inst [$other getInst]
+      if {![is_flip_flop $inst] || [lindex [$inst getLocation] 1] <= $top || $inst in $found} {
+        continue
+      }
+      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+      if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Distance of the registers from the slice's reference: the largest at
+# either corner, then the least and most at SS and at FF
+proc north_offset {slice registers} {
+  global insertion_slow insertion_fast
+  set pin       [get_pins [$slice getName]/core_clk]
+  set reference [list [expr {[arrival_slow $pin] + $insertion_slow}] [expr {[arrival_fast $pin] + $insertion_fast}]]
+  set slow {}
+  set fast {}
+  foreach inst $registers {
+    set clock_pin [get_pins [$inst getName]/CLK]
+    lappend slow [expr {[arrival_slow $clock_pin] - [lindex $reference 0]}]
+    lappend fast [expr {[arrival_fast $clock_pin] - [lindex $reference 1]}]
+  }
+  set worst 0.0
+  foreach offset [concat $slow $fast] {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return [list $worst [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+                      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+}
+
+set delay_masters {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                   HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set north_trimmed {}
+for {set column 0} {$column < 8} {incr column} {
+  set slice [$block findInst u_slice$column]
+  if {$slice eq "NULL"} {
+    error "no slice u_slice$column"
+  }
+  set registers [north_registers $slice]
+  if {![llength $registers]} {
+    error "no core_clk register north of u_slice$column"
+  }
+  set offsets [north_offset $slice $registers]
+  set worst   [lindex $offsets 0]
+  puts [format "North group %d: %d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+          $column [llength $registers] {*}[lrange $offsets 1 end]]
+  if {abs($worst) <= $::env(NORTH_CLOCK_TRIM)} {
+    continue
+  }
+
+  # Delay buffers beside the tap
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L" &&
+        [regexp "^chain_${column}_north_\\d+\$" [$inst getName]] &&
+        [$inst getName] ne "chain_${column}_north_0"} {
+      lappend heads $inst
+    }
+  }
+  if {![llength $heads]} {
+    puts "North group $column: no delay buffer to change"
+  }
+  foreach inst [lrange $heads 0 1] {
+    set best_master BUFx4_ASAP7_75t_L
+    set best_worst  $worst
+    foreach master $delay_masters {
+      replace_cell [get_cells [$inst getName]] $master
+      set trial [north_offset $slice $registers]
+      if {abs([lindex $trial 0]) < abs($best_worst) - 2.0} {
+        set best_master $master
+        set best_worst  [lindex $trial 0]
+        set offsets     $trial
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $best_master
+    if {$best_master ne "BUFx4_ASAP7_75t_L"} {
+      puts [format "North group %d: %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+              $column [$inst getName] $best_master {*}[lrange $offsets 1 end]]
+      lappend north_trimmed [$inst getName]
+      set worst $best_worst
+    }
+    if {abs($worst) <= $::env(NORTH_CLOCK_TRIM)} {
+      break
+    }
+  }
+}
+if {[llength $north_trimmed]} {
+  set_dont_touch [get_cells $north_trimmed]
+}
+
+# ==============================================================================
 # Repair on routed parasitics
 # ==============================================================================
 
@@ -62,6 +204,9 @@ if {[llength $wide_nets] > 0} {
   unset_dont_touch [get_nets $wide_nets]
   unset_dont_touch $wide_drivers
 }
+if {[llength $north_trimmed]} {
+  unset_dont_touch [get_cells $north_trimmed]
+}
 report_stage "repaired, before routing"
 report_paths
 
@@ -72,7 +217,7 @@ legalize_resized $locked $masters
 # ==============================================================================
 
 set changed [changed_nets $before [net_pins]]
-puts "Nets to route again: [llength $changed]"
+puts "Chain buffers changed [llength $north_trimmed], nets to route again [llength $changed]"
 route_nets $changed $::env(ECO_OUTPUT)
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

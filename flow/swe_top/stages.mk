@@ -36,7 +36,7 @@ export FIX_HOLD_MARGIN = 10
 export LANE_CLOCK_TRIM = 15
 
 # A north group whose registers lie this many ps from their slice's port
-# registers gets slower chain buffers in the closing stage. The limit is
+# registers gets slower delay buffers in the hold stage. The limit is
 # 44.4 ps, and the group's arrivals move by a few ps once its nets are
 # routed again.
 export NORTH_CLOCK_TRIM = 35
