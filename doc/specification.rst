@@ -781,9 +781,11 @@ trims the north groups. Whole delay buffers of about 30 ps and the wide
 crossing nets left the delay collector's registers beside five slices 45
 to 54 ps early at SS in run T12, against 44.4. A north group whose
 registers lie more than 35 ps from its slice's pin arrival plus the
-slice's mean port register insertion, at SS or FF, has up to two of the
-delay buffers beside its tap changed to the hold buffer master (HB1 to
-HB4) that brings the group closest to that reference.
+slice's mean port register insertion, at SS or FF, has up to three of
+the delay buffers beside its tap changed to the master (BUFx4f, or a hold
+buffer HB1 to HB4) that brings the group closest to that reference. The
+registers beside slice 7 hang on group 6's tree, so a group is judged
+with the registers of every slice that it clocks.
 
 9 Throughput
 ============

@@ -47,16 +47,16 @@ if {[llength $wide_nets] > 0} {
 # The delay collector's registers beside a slice are clocked against the
 # slice's port registers. The timing ECO stage sets each north group's
 # chain by whole buffers of about 30 ps, and the closing stage's wide
-# crossing nets bring the north groups earlier once routed (run T11). In
-# run T12 the collectors beside slices 0, 3, 4, 6 and 7 came 45.1 to
-# 54.2 ps ahead of their slices' port registers at SS, against 44.4. Where
-# a north group's registers lie more than NORTH_CLOCK_TRIM from the slice's
-# pin arrival plus its published insertion delay, at SS or FF, up to two
-# delay buffers beside the tap (BUFx4) take the hold buffer master that
-# brings the group closest to that reference at both corners. On such a
-# buffer's load of about 0.7 fF, HB1 to HB4 read -3 to +31 ps against
-# BUFx4 in the kit's SS Liberty. The wide nets and the groups' drivers
-# behind them are left as routed.
+# crossing nets move the north groups once routed (run T11). In run T12 the
+# collectors beside slices 0, 3, 4, 6 and 7 came 45.1 to 54.2 ps ahead of
+# their slices' port registers at SS, against 44.4. Where a north group's
+# registers lie more than NORTH_CLOCK_TRIM from their slice's pin arrival
+# plus its published insertion delay, at SS or FF, up to three delay
+# buffers beside the tap (BUFx4) each take the master that brings the
+# group closest to that reference at both corners. On such a buffer's load
+# of about 0.7 fF, BUFx4f reads about -8 ps and HB1 to HB4 -3 to +31 ps
+# against BUFx4 in the kit's SS Liberty. The wide nets and the groups'
+# drivers behind them are left as routed.
 set insertion_slow [expr {[read_insertion slow] / $::late_derate}]
 set insertion_fast [expr {[read_insertion fast] / $::late_derate}]
 puts [format "Slice core_clk insertion %.1f ps at SS, %.1f ps at FF" $insertion_slow $insertion_fast]
@@ -99,18 +99,44 @@ proc north_registers {slice} {
   return $found
 }
 
-# Distance of the registers from the slice's reference: the largest at
+# North group of a register: the first delay chain up its clock path. The
+# registers beside slice 7 hang on group 6's tree.
+proc chain_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[regexp {^chain_(\d+_north)_} [$driver getName] -> group]} {
+      return $group
+    }
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Distance of each register from its slice's reference: the largest at
 # either corner, then the least and most at SS and at FF
-proc north_offset {slice registers} {
+proc north_offset {members} {
   global insertion_slow insertion_fast
-  set pin       [get_pins [$slice getName]/core_clk]
-  set reference [list [expr {[arrival_slow $pin] + $insertion_slow}] [expr {[arrival_fast $pin] + $insertion_fast}]]
   set slow {}
   set fast {}
-  foreach inst $registers {
+  foreach member $members {
+    lassign $member inst slice
+    set pin       [get_pins [$slice getName]/core_clk]
     set clock_pin [get_pins [$inst getName]/CLK]
-    lappend slow [expr {[arrival_slow $clock_pin] - [lindex $reference 0]}]
-    lappend fast [expr {[arrival_fast $clock_pin] - [lindex $reference 1]}]
+    lappend slow [expr {[arrival_slow $clock_pin] - [arrival_slow $pin] - $insertion_slow}]
+    lappend fast [expr {[arrival_fast $clock_pin] - [arrival_fast $pin] - $insertion_fast}]
   }
   set worst 0.0
   foreach offset [concat $slow $fast] {
@@ -122,9 +148,8 @@ proc north_offset {slice registers} {
                       [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 }
 
-set delay_masters {BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
-                   HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set north_trimmed {}
+# Registers by the group that clocks them
+set groups [dict create]
 for {set column 0} {$column < 8} {incr column} {
   set slice [$block findInst u_slice$column]
   if {$slice eq "NULL"} {
@@ -134,10 +159,25 @@ for {set column 0} {$column < 8} {incr column} {
   if {![llength $registers]} {
     error "no core_clk register north of u_slice$column"
   }
-  set offsets [north_offset $slice $registers]
+  foreach inst $registers {
+    set group [chain_group $inst]
+    if {$group eq ""} {
+      error "no north delay chain clocks [$inst getName]"
+    }
+    dict lappend groups $group [list $inst $slice]
+  }
+}
+
+set delay_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                   HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set north_trimmed {}
+foreach group [lsort -dictionary [dict keys $groups]] {
+  set members [dict get $groups $group]
+  set offsets [north_offset $members]
   set worst   [lindex $offsets 0]
-  puts [format "North group %d: %d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
-          $column [llength $registers] {*}[lrange $offsets 1 end]]
+  set columns [lsort -unique [lmap member $members {string range [[lindex $member 1] getName] 7 end}]]
+  puts [format "North group %s (slices %s): %d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+          $group [join $columns ,] [llength $members] {*}[lrange $offsets 1 end]]
   if {abs($worst) <= $::env(NORTH_CLOCK_TRIM)} {
     continue
   }
@@ -146,20 +186,20 @@ for {set column 0} {$column < 8} {incr column} {
   set heads {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L" &&
-        [regexp "^chain_${column}_north_\\d+\$" [$inst getName]] &&
-        [$inst getName] ne "chain_${column}_north_0"} {
+        [regexp "^chain_${group}_(eco)?\\d+\$" [$inst getName]] &&
+        [$inst getName] ne "chain_${group}_0"} {
       lappend heads $inst
     }
   }
   if {![llength $heads]} {
-    puts "North group $column: no delay buffer to change"
+    puts "North group $group: no delay buffer to change"
   }
-  foreach inst [lrange $heads 0 1] {
+  foreach inst [lrange $heads 0 2] {
     set best_master BUFx4_ASAP7_75t_L
     set best_worst  $worst
     foreach master $delay_masters {
       replace_cell [get_cells [$inst getName]] $master
-      set trial [north_offset $slice $registers]
+      set trial [north_offset $members]
       if {abs([lindex $trial 0]) < abs($best_worst) - 2.0} {
         set best_master $master
         set best_worst  [lindex $trial 0]
@@ -168,8 +208,8 @@ for {set column 0} {$column < 8} {incr column} {
     }
     replace_cell [get_cells [$inst getName]] $best_master
     if {$best_master ne "BUFx4_ASAP7_75t_L"} {
-      puts [format "North group %d: %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
-              $column [$inst getName] $best_master {*}[lrange $offsets 1 end]]
+      puts [format "North group %s: %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+              $group [$inst getName] $best_master {*}[lrange $offsets 1 end]]
       lappend north_trimmed [$inst getName]
       set worst $best_worst
     }
