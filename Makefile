@@ -365,9 +365,10 @@ ci-flow:
 
 # Every level from a clean checkout to GDS, the views between them, the
 # sign-off command at both levels and the project's own checks, then the
-# changed revision: the patched copy, the change order on the routed slice,
-# its cell count check, the top merged with it, and the sign-off command on
-# both. Each step runs even when an earlier check fails, and the target
+# changed revision: the patched copy and its synthesis (the equivalence,
+# size and netlist simulation checks read that netlist), the change order
+# on the routed slice, its cell count check, the top merged with it, and
+# the sign-off command on both. Each step runs even when an earlier check fails, and the target
 # fails if any did. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_JOBS   ?= 8
@@ -384,7 +385,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-tree || status=1; \
-	for target in eco-final eco-abstract eco-cells eco-top eco-signoff-slice eco-signoff-top; do \
+	for target in eco-synth eco-final eco-abstract eco-cells eco-top eco-signoff-slice eco-signoff-top; do \
 	  $(MAKE) --no-print-directory $$target ECO_JOBS=$(SIGNOFF_JOBS) ECO_RECORD=$(SIGNOFF_RECORD) || status=1; \
 	done; \
 	exit $$status
