@@ -777,15 +777,21 @@ repair, which would otherwise buffer them on the narrow wires' parasitics
 (run T11). A wide clock net moves its group's arrival once routed, so the
 hold stage repairs hold once more on the closing stage's extracted result
 and routes only the changed nets again (run T12). Before that repair it
-trims the north groups. Whole delay buffers of about 30 ps and the wide
-crossing nets left the delay collector's registers beside five slices 45
-to 54 ps early at SS in run T12, against 44.4. A north group whose
-registers lie more than 35 ps from its slice's pin arrival plus the
-slice's mean port register insertion, at SS or FF, has up to three of
-the delay buffers beside its tap changed to the master (BUFx4f, or a hold
-buffer HB1 to HB4) that brings the group closest to that reference. The
-registers beside slice 7 hang on group 6's tree, so a group is judged
-with the registers of every slice that it clocks.
+trims the north groups. The tree and the timing ECO stage aim the groups
+at the mean arrival that the slice's view step writes, which counts
+registers deeper than the ports and lies about 25 ps before the port
+registers' mean at SS and 10 ps at FF (run S9). The delay collector's
+registers beside five slices therefore came 45 to 54 ps early at SS in
+run T12, against 44.4. The hold stage takes the port registers' mean as
+the project's port skew check finds it on the slice, written beside the
+views (``views/ports/swe_slice_SS.tsv`` and ``swe_slice_FF.tsv``). A north
+group whose registers lie more than 35 ps from their slice's pin arrival
+plus that mean, at SS or FF, has up to three of the delay buffers beside
+its tap changed to the master (BUFx4f, or a hold buffer HB1 to HB4) that
+brings the group closest to it. The registers beside slice 7 hang on
+group 6's tree, so a group is judged with the registers of every slice
+that it clocks. The hold repair that follows keeps the closing stage's
+extra margin at the registers that capture a slice output.
 
 9 Throughput
 ============

@@ -199,51 +199,8 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -repair_tns 100 \
               -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
-# Registers that capture a slice output through repeaters get
-# CROSSING_HOLD_MARGIN more hold
-# uncertainty on their clock pins for the hold repair alone. Flat timing
-# (run T9 with S8) read four crossings from slice 7's delay outputs at
-# -4.2 ps at FF, where the top, timed with the slice's view, read +8.5 ps
-# or more.
-proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
-}
-proc is_flip_flop {inst} {
-  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
-}
-set crossing_endpoints  {}
-set crossing_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [loads_through [$iterm getNet] is_repeater is_flip_flop] {
-      set name [[$load getInst] getName]
-      lappend crossing_endpoints  [get_pins $name/[[$load getMTerm] getName]]
-      lappend crossing_clock_pins [get_pins $name/CLK]
-    }
-  }
-}
-if {[llength $crossing_clock_pins] == 0} {
-  error "no register captures a slice output"
-}
-set handle [open $::env(SDC_FILE)]
-set sdc_text [read $handle]
-close $handle
-if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
-  error "no hold uncertainty in $::env(SDC_FILE)"
-}
-set hold_uncertainty [expr {$sdc_hold_uncertainty + $::env(CROSSING_HOLD_MARGIN)}]
-puts "Registers capturing a slice output: [llength $crossing_clock_pins], hold uncertainty $hold_uncertainty ps"
-set_clock_uncertainty -hold $hold_uncertainty $crossing_clock_pins
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
-report_checks -scenes fast -path_delay min -to $crossing_endpoints -format end -group_path_count 3
-unset_clock_uncertainty -hold $crossing_clock_pins
+repair_hold_crossings
 unset_dont_touch [get_nets $widened]
 unset_dont_touch $wide_drivers
 report_stage "sized, before routing"

@@ -161,6 +161,20 @@ $(SLICE_VIEWS)/swe_slice_%.lib: $(SLICE_RESULTS)/$(SLICE_VIEW_ODB) $(STAMPS)/sli
 
 $(SLICE_VIEWS)/swe_slice.lef: $(SLICE_VIEWS)/swe_slice_slow.lib
 
+# The slice's port registers and their mean clock arrival at SS and FF, as
+# the project's port skew check finds them, on the view step's extraction.
+# The top's hold stage trims its north groups against these figures.
+SLICE_PORTS := $(SLICE_VIEWS)/ports
+
+$(SLICE_PORTS)/swe_slice_%.tsv: $(SLICE_VIEWS)/swe_slice_slow.lib $(SLICE_VIEWS)/swe_slice_fast.lib \
+                                $(PROJECT_ROOT)/scripts/port_skew.tcl
+	mkdir -p $(SLICE_PORTS)/parasitics
+	ln -sfn ../../swe_slice_$(if $(filter SS,$*),slow,fast).spef $(SLICE_PORTS)/parasitics/$*.spef
+	cd $(PROJECT_ROOT) && LEVEL=swe_slice CORNER=$* ODB=$(SLICE_RESULTS)/$(SLICE_VIEW_ODB) OUT=$(SLICE_PORTS) \
+	  PARASITICS=$(SLICE_PORTS)/parasitics ESTIMATE=0 FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit scripts/port_skew.tcl
+	test -f $@
+
 # ==============================================================================
 # swe_top
 # ==============================================================================
@@ -192,7 +206,7 @@ $(eval $(call stamp_rule,top_route,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_r
 $(eval $(call stamp_rule,top_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/timing_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|ECO_HOLD_MARGIN|CLOCK_GROUP_ECO|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_fix,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/fix_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
-$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl,$(TOP_STAGES),FIX_HOLD_MARGIN|NORTH_CLOCK_TRIM|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv,$(TOP_STAGES),FIX_HOLD_MARGIN|NORTH_CLOCK_TRIM|CROSSING_HOLD_MARGIN|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl $(PROJECT_ROOT)/flow/gds_stable.py $(SLICE_OUT)/final.gds,$(TOP_STAGES),NONE))
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb
@@ -271,7 +285,8 @@ $(TOP_RESULTS)/5_4_close.odb: $(TOP_RESULTS)/5_3_fix.odb $(STAMPS)/top_close.sha
 # so hold is repaired once more on the extracted result (run T11).
 $(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_close.odb $(STAMPS)/top_hold.sha
 	$(call TOP_RUN,extract.tcl,5_5_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close
-	$(call TOP_RUN,hold_eco.tcl,5_5_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close ECO_OUTPUT=5_5_hold
+	$(call TOP_RUN,hold_eco.tcl,5_5_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close ECO_OUTPUT=5_5_hold \
+	  SLICE_PORTS=$(SLICE_PORTS)
 	test -f $@
 
 $(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_5_hold.odb $(STAMPS)/top_final.sha

@@ -45,28 +45,38 @@ if {[llength $wide_nets] > 0} {
 # ==============================================================================
 
 # The delay collector's registers beside a slice are clocked against the
-# slice's port registers. The timing ECO stage sets each north group's
-# chain by whole buffers of about 30 ps, and the closing stage's wide
-# crossing nets move the north groups once routed (run T11). In run T12 the
-# collectors beside slices 0, 3, 4, 6 and 7 came 45.1 to 54.2 ps ahead of
-# their slices' port registers at SS, against 44.4. Where a north group's
-# registers lie more than NORTH_CLOCK_TRIM from their slice's pin arrival
-# plus its published insertion delay, at SS or FF, up to three delay
-# buffers beside the tap (BUFx4) each take the master that brings the
-# group closest to that reference at both corners. On such a buffer's load
-# of about 0.7 fF, BUFx4f reads about -8 ps and HB1 to HB4 -3 to +31 ps
-# against BUFx4 in the kit's SS Liberty. The wide nets and the groups'
-# drivers behind them are left as routed.
-set insertion_slow [expr {[read_insertion slow] / $::late_derate}]
-set insertion_fast [expr {[read_insertion fast] / $::late_derate}]
+# slice's port registers. The tree and the timing ECO stage set the north
+# groups against the mean that the slice's view step publishes, which
+# counts registers deeper than the ports (171 at SS in run S9, where the
+# port skew check finds 94) and lies 25 ps before the port registers'
+# mean at SS and 10 ps at FF. In run T12 the collectors beside slices 0,
+# 3, 4, 6 and 7 came 45.1 to 54.2 ps ahead of their slices' port registers
+# at SS, against 44.4. The reference here is the port skew check's own
+# figure for the slice. Where a north group's registers lie more than
+# NORTH_CLOCK_TRIM from their slice's pin arrival plus that insertion
+# delay, at SS or FF, up to three delay buffers beside the tap (BUFx4) each
+# take the master that brings the group closest to the reference at both
+# corners. On such a buffer's load of about 0.7 fF, BUFx4f reads about -8
+# ps and HB1 to HB4 -3 to +31 ps against BUFx4 in the kit's SS Liberty.
+# The wide nets and the groups' drivers behind them are left as routed.
+proc port_insertion {corner} {
+  set handle [open $::env(SLICE_PORTS)/swe_slice_$corner.tsv]
+  set found ""
+  foreach line [split [read $handle] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "clock" && [lindex $fields 1] eq "core_clk"} {
+      set found [lindex $fields 3]
+    }
+  }
+  close $handle
+  if {$found eq ""} {
+    error "no core_clk insertion in $::env(SLICE_PORTS)/swe_slice_$corner.tsv"
+  }
+  return $found
+}
+set insertion_slow [port_insertion SS]
+set insertion_fast [port_insertion FF]
 puts [format "Slice core_clk insertion %.1f ps at SS, %.1f ps at FF" $insertion_slow $insertion_fast]
-
-proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
-}
-proc is_flip_flop {inst} {
-  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
-}
 
 # The top's core_clk registers behind a slice's pins, north of the slice
 proc north_registers {slice} {
@@ -232,13 +242,15 @@ if {[llength $north_trimmed]} {
 # mailbox read -12.7 ps of hold at sign-off against +8 ps in the stage.
 # Design repair runs first, as in the earlier stages, since setup repair
 # alone stopped in the global router's callbacks. Setup is repaired by
-# sizing only.
+# sizing only. The north trim clocks the delay collector up to 20 ps later
+# at FF, so the registers that capture a slice output keep the closing
+# stage's extra hold margin.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -repair_tns 100 \
               -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
 set hold_before [instance_names]
-repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
+repair_hold_crossings
 report_hold_buffers "hold buffers by endpoint" $hold_before
 if {[llength $wide_nets] > 0} {
   unset_dont_touch [get_nets $wide_nets]

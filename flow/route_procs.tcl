@@ -125,3 +125,55 @@ proc legalize_resized {locked masters} {
   check_placement -verbose
   unlock_placed $locked
 }
+
+# ==============================================================================
+# Hold at the slice outputs
+# ==============================================================================
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc is_flip_flop {inst} {
+  expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
+}
+
+# Registers that capture a slice output through repeaters get
+# CROSSING_HOLD_MARGIN more hold uncertainty on their clock pins for the
+# hold repair alone. Flat timing (run T9 with S8) read four crossings from
+# slice 7's delay outputs at -4.2 ps at FF, where the top, timed with the
+# slice's view, read +8.5 ps or more.
+proc repair_hold_crossings {} {
+  set endpoints  {}
+  set clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [loads_through [$iterm getNet] is_repeater is_flip_flop] {
+        set name [[$load getInst] getName]
+        lappend endpoints  [get_pins $name/[[$load getMTerm] getName]]
+        lappend clock_pins [get_pins $name/CLK]
+      }
+    }
+  }
+  if {[llength $clock_pins] == 0} {
+    error "no register captures a slice output"
+  }
+  set handle [open $::env(SDC_FILE)]
+  set sdc_text [read $handle]
+  close $handle
+  if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
+    error "no hold uncertainty in $::env(SDC_FILE)"
+  }
+  set hold_uncertainty [expr {$sdc_hold_uncertainty + $::env(CROSSING_HOLD_MARGIN)}]
+  puts "Registers capturing a slice output: [llength $clock_pins], hold uncertainty $hold_uncertainty ps"
+  set_clock_uncertainty -hold $hold_uncertainty $clock_pins
+  repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
+  report_checks -scenes fast -path_delay min -to $endpoints -format end -group_path_count 3
+  unset_clock_uncertainty -hold $clock_pins
+}

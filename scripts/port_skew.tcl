@@ -107,9 +107,11 @@ dict for {name clock} $clocks {
 # Port registers
 # ==============================================================================
 
+# The scan flop has only QN, so an output port register drives its pin
+# through an inverter and a buffer. Both count as wire here.
 proc is_buffer {inst} {
   set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-  expr {$cell ne "NULL" && [$cell is_buffer]}
+  expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}
 }
 
 # Driver through buffers
