@@ -40,6 +40,9 @@ E1    swe_slice   signoff run     +15.7        0            +9.7        0       
 T10   swe_top     closing stage   +0.1         0            +10.0       0         8      26,721    3,813 um2
 T11   swe_top     signoff run     -56.0        -164.5       -12.7       0         0      26,864    3,825 um2
 T12   swe_top     signoff run     +20.0        0            +7.4        0         0      26,860    3,825 um2
+S9    swe_slice   signoff run     +19.3        0            +10.7       0         0      54,904    7,267 um2
+E2    swe_slice   signoff run     +14.2        0            +10.7       0         0      54,979    7,275 um2
+T13   swe_top     signoff run     +0.3         0            +10.0       0         0      26,875    3,827 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -71,7 +74,12 @@ routed to 0 markers and run through sign-off (stage of 6af36ab on T9's
 fix-stage database). T12 is the closing stage with its wide nets kept out
 of repair and the hold stage after it (a25a8be, on T9's fix-stage
 database), the top's first SIGNOFF PASS; its cell count is the hold
-stage's before routing.
+stage's before routing. S9, E2 and T13 are the clean rebuild of
+every level after the build area was lost: S9 the slice (d5aa3ba, same
+netlist as S8, routing not repeated exactly), E2 the change order on S9,
+and T13 the top on S9's views, with the north clock trim in the hold stage
+(hold stage of 53a2b24 on the closing database of 71c9335); its cell
+count is the hold stage's before routing.
 
 2 Records
 =========
@@ -106,6 +114,9 @@ stage's before routing.
 * ``t12_closing_and_hold.rst``: the wide nets kept out of repair, the
   lane trim at 15 ps, the hold stage on routed parasitics and the top's
   first sign-off pass.
+* ``t13_north_trim.rst``: the clean rebuild of both levels and the change
+  order, ``make signoff`` without the changed synthesis, the cause of the
+  boundary port skew and the north trim in the hold stage.
 
 3 Report excerpts
 =================
@@ -122,7 +133,9 @@ example::
 ``swe_slice_S8.txt`` comes from the command rerun on S8's database on
 2026-12-24 (SIGNOFF PASS, 29 checks passed), ``swe_slice_eco_E1.txt`` from
 E1's run in the patched copy, and ``swe_top_T11.txt`` and
-``swe_top_T12.txt`` from T11's and T12's runs.
+``swe_top_T12.txt`` from T11's and T12's runs. ``swe_slice_S9.txt``,
+``swe_slice_eco_E2.txt`` and ``swe_top_T13.txt`` come from the runs of the
+clean rebuild on 2026-12-25.
 
 4 Release runs
 ==============
@@ -140,7 +153,7 @@ Configuration      Verdict
 ``swe_slice_eco``  SIGNOFF PASS swe_slice_eco: 29 passed; not applicable: lock,
                    antenna, rebuilt, levels, faults (run in the patched copy,
                    where the lock comparison does not apply)
-``swe_top``        not run: a top run takes about 95 minutes at eight jobs, and
-                   the boundary port skew of the project's own check is open
+``swe_top``        not run: the project's own flat timing and boundary port
+                   skew checks are open on T13
 ``swe_top_eco``    not run, as for ``swe_top``
 =================  ==================================================================
