@@ -79,7 +79,8 @@ every level after the build area was lost: S9 the slice (d5aa3ba, same
 netlist as S8, routing not repeated exactly), E2 the change order on S9,
 and T13 the top on S9's views, with the north clock trim in the hold stage
 (hold stage of 53a2b24 on the closing database of 71c9335); its cell
-count is the hold stage's before routing.
+count is the hold stage's before routing. T13 merged with E2 passed the
+changed top's sign-off too (``swe_top_eco``, 29 checks).
 
 2 Records
 =========
@@ -135,7 +136,8 @@ example::
 E1's run in the patched copy, and ``swe_top_T11.txt`` and
 ``swe_top_T12.txt`` from T11's and T12's runs. ``swe_slice_S9.txt``,
 ``swe_slice_eco_E2.txt`` and ``swe_top_T13.txt`` come from the runs of the
-clean rebuild on 2026-12-25.
+clean rebuild on 2026-12-25, and ``swe_top_eco_T13.txt`` from the changed
+top's run on T13 merged with E2.
 
 4 Release runs
 ==============

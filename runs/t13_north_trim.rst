@@ -127,3 +127,72 @@ closing stage's hold repair put in for the hold paths from the same input
 endpoint at +13.4 ps on the flow's extraction, above its setup margin of
 5 ps, so it left the path alone; sign-off reads it 13 ps worse. Excerpts
 are in ``runs/excerpts/swe_top_T13.txt``.
+
+5 Own checks on T13 with S9
+===========================
+
+The project's own checks ran on the two sign-off runs' outputs (S9 and
+T13). The table gives their results.
+
+=====================  ===========================================================  ======
+Check                  Result                                                       State
+=====================  ===========================================================  ======
+flat timing            setup -7.2 ps at SS (func; TNS -20.3 ps, 3 endpoints),       fail
+                       ``iq_first`` to ``u_iq_sched.beat_depth[2]``; +301.6 ps
+                       (shift); hold +2.7 ps at FF in both modes, worst the
+                       crossing from ``u_slice2`` ``dly_valid`` to
+                       ``u_dly_collect.in_valid[2]``
+port skew, boundary    lane 6's copy registers into ``u_slice5/iq_nbr_data``        fail
+                       65.0 ps early at SS and 52.0 ps at FF (limit 44.4); every
+                       other slice within 43.4 ps at SS and 34.2 ps at FF
+IR split               VDD 0.455 + 1.701 = 2.156 %, VSS 0.656 + 1.569 = 2.225 %    pass
+SLVT share             0.0 % at both levels                                         pass
+utilization            52.8 % of the slice's free core area                         pass
+scan shift             5 chains of the slice, 10 of the top (6,160 to 6,164 flops   pass
+                       through the slices, 4,699 and 801) and the chain reports
+four-state             3 control outputs of the slice and 4 of the top, 300 each    pass
+=====================  ===========================================================  ======
+
+The north trim did what it was for: the delay collector's registers,
+which T12 left 45.1 to 54.2 ps early at SS, no longer fail. Two results
+got worse. The crossing hold at FF fell from +12.8 ps (T12 with S8) to
++2.7 ps, since the collector is now clocked later. Flat setup on
+``iq_first`` reads -7.2 ps, 7.5 ps below the top's own sign-off, which
+itself fell from +20.0 to +0.3 ps on the hold buffer of section 4.
+
+The boundary check now finds 94 port registers in the slice instead of
+71, because it follows an inverter between an output port register and
+its pin. That brought in the pairs between lane 6's copy registers and
+slice 5's neighbour input. They are clocked with lane 6's group, which
+follows slice 6's pin, and slice 5's pin arrives 33 ps later than slice
+6's at SS (562.7 against 529.8 ps). In T12 the check did not follow the
+inverter, so the pair was not judged there.
+
+The top's scan shift failed twice to build: Verilator 5.046, given four
+build jobs, verilated the slice's hierarchical block twice at once, and
+one compile read ``Vswe_slice___024root.h`` while the other run was
+writing it ("unterminated #ifndef"). ``scripts/scan_shift.tcl`` now builds
+the hierarchical top with one job, and the third build passed (279 s).
+
+6 Changed revision at the top
+=============================
+
+``make eco-top`` merged T13's layout with E2's GDS, and ``make
+eco-signoff-top ECO_JOBS=12 ECO_RECORD=--record`` gave "SIGNOFF PASS
+swe_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults,
+record", with ``frozen`` 18 of 18 against T13's final DEF, setup +0.3 ps
+and hold +10.0 ps as in T13, and 460.0 mW. A first run at four jobs was
+stopped after the base top's run had ended and started again at twelve.
+Excerpts are in ``runs/excerpts/swe_top_eco_T13.txt``.
+
+7 Not run or still failing
+==========================
+
+- The project's own flat timing (setup -7.2 ps) and boundary port skew
+  (lane 6's copies into slice 5) fail; both stand in ``signoff/pending``.
+- ``make eco-cells`` fails on 19 clock nets, as in E1.
+- The fix, closing and hold stages' scripts changed after T13's fix and
+  closing stages ran, with no change of function, so ``make`` runs them
+  again; T13's database was not rebuilt from the final commit.
+- The hand-off views (``make views``) were not written again from S9, E2
+  and T13, and ``signoff run --release`` was not run on them.

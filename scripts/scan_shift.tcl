@@ -423,11 +423,16 @@ proc scan_shift {level out} {
       # The top takes the slice as one hierarchical block, verilated once
       # for all eight instances. Flattened, the eight copies had not been
       # verilated after 15 minutes.
+      # With four build jobs, Verilator 5.046 verilated the block twice at
+      # once and compiled a header that the other run was still writing
+      # (T13), so the hierarchical build takes one job.
+      set jobs 4
       if {$level eq "swe_top"} {
         write_text $out/swe_slice.vlt "`verilator_config\nhier_block -module \"swe_slice\"\n"
         lappend options +define+SWE_TOP --hierarchical $out/swe_slice.vlt
+        set jobs 1
       }
-      run_logged $out/build.log 3000 verilator --binary --timing --threads 1 -j 4 --timescale 1ns/1ps \
+      run_logged $out/build.log 3000 verilator --binary --timing --threads 1 -j $jobs --timescale 1ns/1ps \
         -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTITOP {*}$options \
         --top-module scan_shift_tb -Mdir $out/obj -o scan_shift_tb $bench {*}$netlists {*}$models
       set command [list $out/obj/scan_shift_tb]

@@ -22,7 +22,8 @@ check reads the lane 6 copy registers that feed slice 5 65.0 ps early at
 SS. The delay collector's registers, which failed that check in T12, now
 pass. The change order is applied as an ECO on the routed slice (run E2),
 and the changed slice gives SIGNOFF PASS in its own configuration (28
-checks). `make signoff` has not yet run in one go from a clean checkout.
+checks), as does the top merged with it (29 checks, T13 with E2, frozen
+18 of 18). `make signoff` has not yet run in one go from a clean checkout.
 The open items stand in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -47,15 +48,15 @@ estimates, since the SRAM models are typical-only.
 | push every 43,500 cycles or fewer           | 43,139 cycles (bench workload)             | met |
 | slice size 26,000 cells (limit 52,000)      | 54,904 placed cells, 51,114 synthesized (48,640 logic), LAG_MACS = 8 (S9) | within the synthesis limit, twice the estimate |
 | top's own size 15,000 cells (limit 30,000)  | 23,816 synthesized cells, 26,875 placed (T13) | synthesized within the limit |
-| slice utilization 52 %                      | 52.8 % (own check, S8); 7,266.7 um2 of cells | met within 5 points |
+| slice utilization 52 %                      | 52.8 % (own check, S9); 7,266.7 um2 of cells | met within 5 points |
 | slice die area at most 20,400 um2           | 20,340 um2 (S9) | met |
 | block die area at most 202,000 um2          | 201,172 um2 (T13) | met |
 | outline about 4 to 1 (3.6 to 4.4)           | 899.856 x 223.56 um, 4.03 to 1 (floorplan check, T9) | met |
 | channels of 10 um at most                   | 9.396 um, kept free of signal wires        | met |
-| SLVT at most 25 % of cells                  | 0 % at both levels (own check, S8 and T12) | met |
+| SLVT at most 25 % of cells                  | 0 % at both levels (own check, S9 and T13) | met |
 | routing M2 to M6 (slice), M2 to M7 (top)    | 0 router markers, DRC and LVS clean at both levels (S9, T13) | met |
 | static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.46 % (VDD) and 0.66 % (VSS), top 1.70 % and 1.57 %, together 2.16 % and 2.23 % at 459.9 mW with the slices (own check, S9 and T13) | met |
-| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75 (S8); top chains of 6,160 to 6,164 flops through the slices, 4,699 and 801, each shifted on T11's netlists with S8's (own check `make scan-shift`, 12 of 12 passed) | met |
+| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75 (S9); top chains of 6,160 to 6,164 flops through the slices, 4,699 and 801, each shifted on T13's netlists with S9's (own check `make scan-shift`, 5 of 5 and 12 of 12 passed) | met |
 | bench, gate-level bench, coverage, mutants  | every run passes on RTL and both netlists at both levels (S9, T13); lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | met |
 | change order: at most 300 cells a slice     | 75 cells added, none moved or removed (own check, E2) | met |
 
@@ -150,7 +151,7 @@ and SLVT share, the change order's RTL, model and bench as a patch (`make
 eco`) and its ECO on the routed slice (`make eco-slice`, runs E1 and E2)
 with its own sign-off configurations (the changed slice SIGNOFF PASS,
 also with `--release` on E1) and cell count check, the top merged with the
-changed slice (`make eco-top`), and the hand-off views of both levels and
+changed slice (`make eco-top`) with SIGNOFF PASS (T13 with E2), and the hand-off views of both levels and
 both revisions (`make views`, `make views VIEWS_REVISION=eco`, written from
 S8, E1 and T12 on 2026-12-25, not yet from S9, E2 and T13).
 
@@ -177,8 +178,6 @@ Open, each listed with its figure in `signoff/pending` where it has one:
   capture registers with the early one, with no reconvergence credit. The
   top's worst setup (+0.3 ps) and SS hold (+27.0 ps) paths both start at
   `iq_first` (T13).
-- The changed revision at the top: `make eco-signoff-top` on T13 merged
-  with E2 had no verdict at landing (see the run record).
 - `make eco-cells` fails on 19 clock nets (E2; 20 in E1) whose wires the
   router's repair passes moved, although no clock net lost or gained a pin
   and sign-off's `frozen` check passes; fixing the clock wires in the
