@@ -98,10 +98,9 @@ slice's views from that placement, synthesizes and floorplans the top,
 holds both to the floorplan and scan targets and the block to an outline
 of 3.6 to 4.4 to 1 (`scripts/check_floorplan.tcl`, also shown failing on a
 deliberate fault of each kind), and runs `signoff run --early` on both
-levels. On a fresh clone of commit `53a2b24` it passed in 16 minutes,
-run at the lowest priority beside layout runs on this 15-core machine.
-Later commits change run records and documents, which `make ci` does not
-run.
+levels. On a fresh clone of commit `9d37805` it passed in 18 minutes,
+run at the lowest priority on this 15-core machine (16 minutes on
+`53a2b24` beside layout runs). Later commits change only this README.
 
 `make signoff` rebuilds both levels to GDS, writes the slice's views one
 corner a session, runs `signoff run` on both levels and the project's own
