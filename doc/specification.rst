@@ -777,21 +777,45 @@ repair, which would otherwise buffer them on the narrow wires' parasitics
 (run T11). A wide clock net moves its group's arrival once routed, so the
 hold stage repairs hold once more on the closing stage's extracted result
 and routes only the changed nets again (run T12). Before that repair it
-trims the north groups. The tree and the timing ECO stage aim the groups
-at the mean arrival that the slice's view step writes, which counts
+trims the clock once more, in two steps, and takes out hold buffers that
+the routed paths no longer need.
+
+The first step balances the slice pins. The timing ECO stage delays a
+slice pin by whole BUFx4 buffers of about 25 ps, and in run T13 the pins
+spread from 534.9 to 568.6 ps at SS, with slice 5's pin 33 ps after slice
+6's. A slice pin more than 10 ps from the mean of the eight, at SS or FF,
+has up to three of its delay buffers changed to the master (BUFx4f, BUFx5,
+BUFx6f, or a hold buffer HB1 to HB4) that brings it nearest to that mean.
+The scan links between neighbouring slices had 85 ps of hold or more at FF
+in run T13, so this step does not endanger them.
+
+The second step trims the groups. The tree and the timing ECO stage aim the
+groups at the mean arrival that the slice's view step writes, which counts
 registers deeper than the ports and lies about 25 ps before the port
 registers' mean at SS and 10 ps at FF (run S9). The delay collector's
-registers beside five slices therefore came 45 to 54 ps early at SS in
-run T12, against 44.4. The hold stage takes the port registers' mean as
+registers beside five slices therefore came 45 to 54 ps early at SS in run
+T12, and lane 6's registers 65 ps early against slice 5's neighbour input
+in run T13, against 44.4. The hold stage takes the port registers' mean as
 the project's port skew check finds it on the slice, written beside the
-views (``views/ports/swe_slice_SS.tsv`` and ``swe_slice_FF.tsv``). A north
-group whose registers lie more than 35 ps from their slice's pin arrival
-plus that mean, at SS or FF, has up to three of the delay buffers beside
-its tap changed to the master (BUFx4f, or a hold buffer HB1 to HB4) that
-brings the group closest to it. The registers beside slice 7 hang on
-group 6's tree, so a group is judged with the registers of every slice
-that it clocks. The hold repair that follows keeps the closing stage's
-extra margin at the registers that capture a slice output.
+views (``views/ports/swe_slice_SS.tsv`` and ``swe_slice_FF.tsv``). Each
+register of a group is judged against every slice whose pins it drives or
+reads, at that slice's pin arrival plus this mean. A lane's registers face
+two slices, their own and the slice to the west through its neighbour
+input, and the lane's port registers are held to the mean of the top's
+port registers as well. A group whose registers lie more than 35 ps from a
+reference, at SS or FF, has up to three of the delay buffers of its chain
+changed to the master (BUFx4f, or HB1 to HB4) that brings the group
+nearest.
+
+The closing stage repairs hold before its last routing, and some of its
+hold buffers are more than the routed paths need. In run T13 an HB4 of 103
+ps at SS sat on the path from ``iq_first`` into the IQ scheduler, which read
++0.3 ps of setup at sign-off and -7.2 ps in flat timing. A hold buffer on a
+path with less than 30 ps of setup slack at SS is taken out, one at a time,
+where the hold slack through it at FF exceeds its own delay there. The
+hold repair that follows puts back what the endpoints still need and keeps
+the closing stage's extra margin at the registers that capture a slice
+output.
 
 9 Throughput
 ============

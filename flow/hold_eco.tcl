@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# hold_eco.tcl : north clock trim and last repair on the closing stage
+# hold_eco.tcl : boundary clock trim and last repair on the closing stage
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
@@ -41,23 +41,111 @@ if {[llength $wide_nets] > 0} {
 }
 
 # ==============================================================================
-# North clock trim
+# Slice clock pins
 # ==============================================================================
 
-# The delay collector's registers beside a slice are clocked against the
-# slice's port registers. The tree and the timing ECO stage set the north
-# groups against the mean that the slice's view step publishes, which
-# counts registers deeper than the ports (171 at SS in run S9, where the
-# port skew check finds 94) and lies 25 ps before the port registers'
-# mean at SS and 10 ps at FF. In run T12 the collectors beside slices 0,
-# 3, 4, 6 and 7 came 45.1 to 54.2 ps ahead of their slices' port registers
-# at SS, against 44.4. The reference here is the port skew check's own
-# figure for the slice. Where a north group's registers lie more than
-# NORTH_CLOCK_TRIM from their slice's pin arrival plus that insertion
-# delay, at SS or FF, up to three delay buffers beside the tap (BUFx4) each
-# take the master that brings the group closest to the reference at both
-# corners. On such a buffer's load of about 0.7 fF, BUFx4f reads about -8
-# ps and HB1 to HB4 -3 to +31 ps against BUFx4 in the kit's SS Liberty.
+# The timing ECO stage delays a slice pin by whole BUFx4 delay buffers of
+# about 25 ps at SS. In run T13 the pins came out 534.9 to 568.6 ps at SS,
+# and slice 5's lay 33 ps after slice 6's. Lane 6's registers drive slice
+# 6's IQ input and slice 5's neighbour input, so they could not lie within
+# 44.4 ps of both slices' port registers. Each slice pin more than
+# SLICE_PIN_TRIM from the mean of the eight pins, at SS or FF, has up to
+# three of its delay buffers changed to the master that brings it nearest
+# to that mean. The scan links between neighbouring slices had 85 ps of
+# hold or more at FF in run T13.
+proc slice_pin_offsets {} {
+  set slow [dict create]
+  set fast [dict create]
+  for {set column 0} {$column < 8} {incr column} {
+    set pin [get_pins u_slice$column/core_clk]
+    dict set slow $column [arrival_slow $pin]
+    dict set fast $column [arrival_fast $pin]
+  }
+  set mean_slow [expr {[tcl::mathop::+ {*}[dict values $slow]] / 8.0}]
+  set mean_fast [expr {[tcl::mathop::+ {*}[dict values $fast]] / 8.0}]
+  set offsets [dict create]
+  for {set column 0} {$column < 8} {incr column} {
+    dict set offsets $column [list [expr {[dict get $slow $column] - $mean_slow}] \
+                                   [expr {[dict get $fast $column] - $mean_fast}]]
+  }
+  return $offsets
+}
+
+proc worst_of {offsets} {
+  set worst 0.0
+  foreach offset $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+set pin_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set pins_trimmed {}
+dict for {column offset} [slice_pin_offsets] {
+  puts [format "Slice %d clock pin %+.1f ps at SS, %+.1f ps at FF from the mean" $column {*}$offset]
+}
+for {set column 0} {$column < 8} {incr column} {
+  set worst [worst_of [dict get [slice_pin_offsets] $column]]
+  if {abs($worst) <= $::env(SLICE_PIN_TRIM)} {
+    continue
+  }
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^slice_delay_${column}_(eco)?\\d+\$" [$inst getName]] &&
+        [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+      lappend buffers $inst
+    }
+  }
+  if {![llength $buffers]} {
+    puts "Slice $column: no delay buffer to change"
+  }
+  foreach inst [lrange $buffers 0 2] {
+    set best_master BUFx4_ASAP7_75t_L
+    set best_worst  $worst
+    foreach master $pin_masters {
+      replace_cell [get_cells [$inst getName]] $master
+      set trial [worst_of [dict get [slice_pin_offsets] $column]]
+      if {abs($trial) < abs($best_worst) - 2.0} {
+        set best_master $master
+        set best_worst  $trial
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $best_master
+    if {$best_master ne "BUFx4_ASAP7_75t_L"} {
+      puts [format "Slice %d: %s to %s, %+.1f ps from the mean" $column [$inst getName] $best_master $best_worst]
+      lappend pins_trimmed [$inst getName]
+      set worst $best_worst
+    }
+    if {abs($worst) <= $::env(SLICE_PIN_TRIM)} {
+      break
+    }
+  }
+}
+dict for {column offset} [slice_pin_offsets] {
+  puts [format "Slice %d clock pin %+.1f ps at SS, %+.1f ps at FF from the mean, trimmed" $column {*}$offset]
+}
+
+# ==============================================================================
+# Boundary clock trim
+# ==============================================================================
+
+# The top's registers beside a slice are clocked against the slice's port
+# registers. The tree and the timing ECO stage set each group against the
+# mean that the slice's view step publishes, which counts registers deeper
+# than the ports (171 at SS in run S9, where the port skew check finds 94)
+# and lies 25 ps before the port registers' mean at SS and 10 ps at FF. The
+# reference here is the port skew check's own figure for the slice: its
+# pin arrival plus that insertion delay. A lane's registers face two
+# slices, their own and the neighbour input of the slice to the west, and
+# a lane's port registers sit in the same group, so they are held to the
+# mean of the top's port registers as well. Where a group's registers lie
+# more than BOUNDARY_CLOCK_TRIM from a reference at SS or FF, up to three
+# delay buffers of its chain (BUFx4) each take the master that brings the
+# group nearest. On such a buffer's load of about 0.7 fF, BUFx4f reads about
+# -8 ps and HB1 to HB4 -3 to +31 ps against BUFx4 in the kit's SS Liberty.
 # The wide nets and the groups' drivers behind them are left as routed.
 proc port_insertion {corner} {
   set handle [open $::env(SLICE_PORTS)/swe_slice_$corner.tsv]
@@ -78,30 +166,50 @@ set insertion_slow [port_insertion SS]
 set insertion_fast [port_insertion FF]
 puts [format "Slice core_clk insertion %.1f ps at SS, %.1f ps at FF" $insertion_slow $insertion_fast]
 
-# The top's core_clk registers behind a slice's pins, north of the slice
-proc north_registers {slice} {
-  set top [[$slice getBBox] yMax]
+proc is_core_register {inst} {
+  if {![is_flip_flop $inst]} {
+    return 0
+  }
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  expr {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"}
+}
+
+# Driving cell of a net, back through repeaters
+proc driver_through {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "NULL"
+    }
+  }
+  return "NULL"
+}
+
+# The top's core_clk registers behind the signal pins of a slice or the
+# block, through repeaters
+proc registers_at {iterms} {
   set found {}
-  foreach iterm [$slice getITerms] {
+  foreach iterm $iterms {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" ||
-        [[$iterm getMTerm] getName] in {core_clk ring_clk}} {
+    if {$net eq "NULL"} {
       continue
     }
     if {[$iterm isOutputSignal]} {
-      set others [loads_through $net is_repeater is_flip_flop]
+      set insts [lmap load [loads_through $net is_repeater is_flip_flop] {$load getInst}]
     } else {
-      set others [lsearch -all -inline -not [lmap driver [$net getITerms] {
-                    expr {[$driver isOutputSignal] ? $driver : ""}
-                  }] ""]
+      set insts [list [driver_through $net]]
     }
-    foreach other $others {
-      set inst [$other getInst]
-      if {![is_flip_flop $inst] || [lindex [$inst getLocation] 1] <= $top || $inst in $found} {
-        continue
-      }
-      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
-      if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+    foreach inst $insts {
+      if {$inst ne "NULL" && $inst ni $found && [is_core_register $inst]} {
         lappend found $inst
       }
     }
@@ -109,8 +217,38 @@ proc north_registers {slice} {
   return $found
 }
 
-# North group of a register: the first delay chain up its clock path. The
-# registers beside slice 7 hang on group 6's tree.
+proc slice_registers {slice} {
+  registers_at [lsearch -all -inline -not [lmap iterm [$slice getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" &&
+          [[$iterm getMTerm] getName] ni {core_clk ring_clk} ? $iterm : ""}
+  }] ""]
+}
+
+# A block port is seen from inside: an input drives its registers as a
+# slice output would.
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" ||
+        [regexp {^(scan_|core_clk$|ring_clk$)} [$bterm getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set insts [lmap load [loads_through $net is_repeater is_flip_flop] {$load getInst}]
+    } else {
+      set insts [list [driver_through $net]]
+    }
+    foreach inst $insts {
+      if {$inst ne "NULL" && $inst ni $found && [is_core_register $inst]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Group of a register: the first delay chain up its clock path
 proc chain_group {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -123,7 +261,7 @@ proc chain_group {inst} {
     if {$driver eq "NULL"} {
       return ""
     }
-    if {[regexp {^chain_(\d+_north)_} [$driver getName] -> group]} {
+    if {[regexp {^chain_(west(_\d+)?|\d+_(north|south)(_\d+)?)_(cross|eco\d+|\d+)$} [$driver getName] -> group]} {
       return $group
     }
     set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
@@ -135,60 +273,80 @@ proc chain_group {inst} {
   return ""
 }
 
-# Distance of each register from its slice's reference: the largest at
-# either corner, then the least and most at SS and at FF
-proc north_offset {members} {
-  global insertion_slow insertion_fast
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set port_members [port_registers]
+if {![llength $port_members]} {
+  error "no core_clk register behind the block's ports"
+}
+set port_mean_slow [mean_of [lmap inst $port_members {arrival_slow [get_pins [$inst getName]/CLK]}]]
+set port_mean_fast [mean_of [lmap inst $port_members {arrival_fast [get_pins [$inst getName]/CLK]}]]
+puts [format "Port registers %d, mean %.1f ps at SS, %.1f ps at FF" \
+        [llength $port_members] $port_mean_slow $port_mean_fast]
+
+# Distance of each register from its reference: the largest at either
+# corner, then the least and most at SS and at FF. A reference is a slice,
+# or the block's port registers.
+proc group_offset {members} {
+  global insertion_slow insertion_fast port_mean_slow port_mean_fast
   set slow {}
   set fast {}
   foreach member $members {
-    lassign $member inst slice
-    set pin       [get_pins [$slice getName]/core_clk]
+    lassign $member inst reference
     set clock_pin [get_pins [$inst getName]/CLK]
-    lappend slow [expr {[arrival_slow $clock_pin] - [arrival_slow $pin] - $insertion_slow}]
-    lappend fast [expr {[arrival_fast $clock_pin] - [arrival_fast $pin] - $insertion_fast}]
-  }
-  set worst 0.0
-  foreach offset [concat $slow $fast] {
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
+    if {$reference eq "ports"} {
+      lappend slow [expr {[arrival_slow $clock_pin] - $port_mean_slow}]
+      lappend fast [expr {[arrival_fast $clock_pin] - $port_mean_fast}]
+    } else {
+      set pin [get_pins $reference/core_clk]
+      lappend slow [expr {[arrival_slow $clock_pin] - [arrival_slow $pin] - $insertion_slow}]
+      lappend fast [expr {[arrival_fast $clock_pin] - [arrival_fast $pin] - $insertion_fast}]
     }
   }
-  return [list $worst [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
-                      [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+  return [list [worst_of [concat $slow $fast]] \
+               [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] \
+               [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
 }
 
-# Registers by the group that clocks them
+# Registers by the group that clocks them, with their references
 set groups [dict create]
 for {set column 0} {$column < 8} {incr column} {
   set slice [$block findInst u_slice$column]
   if {$slice eq "NULL"} {
     error "no slice u_slice$column"
   }
-  set registers [north_registers $slice]
+  set registers [slice_registers $slice]
   if {![llength $registers]} {
-    error "no core_clk register north of u_slice$column"
+    error "no core_clk register beside u_slice$column"
   }
   foreach inst $registers {
     set group [chain_group $inst]
     if {$group eq ""} {
-      error "no north delay chain clocks [$inst getName]"
+      error "no delay chain clocks [$inst getName]"
     }
-    dict lappend groups $group [list $inst $slice]
+    dict lappend groups $group [list $inst u_slice$column]
+  }
+}
+foreach inst $port_members {
+  set group [chain_group $inst]
+  if {[dict exists $groups $group]} {
+    dict lappend groups $group [list $inst ports]
   }
 }
 
 set delay_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set north_trimmed {}
+set groups_trimmed {}
 foreach group [lsort -dictionary [dict keys $groups]] {
   set members [dict get $groups $group]
-  set offsets [north_offset $members]
+  set offsets [group_offset $members]
   set worst   [lindex $offsets 0]
-  set columns [lsort -unique [lmap member $members {string range [[lindex $member 1] getName] 7 end}]]
-  puts [format "North group %s (slices %s): %d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
-          $group [join $columns ,] [llength $members] {*}[lrange $offsets 1 end]]
-  if {abs($worst) <= $::env(NORTH_CLOCK_TRIM)} {
+  set references [lsort -unique [lmap member $members {lindex $member 1}]]
+  puts [format "Group %s (%s): %d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+          $group [join $references ,] [llength $members] {*}[lrange $offsets 1 end]]
+  if {abs($worst) <= $::env(BOUNDARY_CLOCK_TRIM)} {
     continue
   }
 
@@ -202,14 +360,14 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     }
   }
   if {![llength $heads]} {
-    puts "North group $group: no delay buffer to change"
+    puts "Group $group: no delay buffer to change"
   }
   foreach inst [lrange $heads 0 2] {
     set best_master BUFx4_ASAP7_75t_L
     set best_worst  $worst
     foreach master $delay_masters {
       replace_cell [get_cells [$inst getName]] $master
-      set trial [north_offset $members]
+      set trial [group_offset $members]
       if {abs([lindex $trial 0]) < abs($best_worst) - 2.0} {
         set best_master $master
         set best_worst  [lindex $trial 0]
@@ -218,19 +376,101 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     }
     replace_cell [get_cells [$inst getName]] $best_master
     if {$best_master ne "BUFx4_ASAP7_75t_L"} {
-      puts [format "North group %s: %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+      puts [format "Group %s: %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
               $group [$inst getName] $best_master {*}[lrange $offsets 1 end]]
-      lappend north_trimmed [$inst getName]
+      lappend groups_trimmed [$inst getName]
       set worst $best_worst
     }
-    if {abs($worst) <= $::env(NORTH_CLOCK_TRIM)} {
+    if {abs($worst) <= $::env(BOUNDARY_CLOCK_TRIM)} {
       break
     }
   }
 }
-if {[llength $north_trimmed]} {
-  set_dont_touch [get_cells $north_trimmed]
+set clock_trimmed [concat $pins_trimmed $groups_trimmed]
+if {[llength $clock_trimmed]} {
+  set_dont_touch [get_cells $clock_trimmed]
 }
+
+# ==============================================================================
+# Hold buffers on short setup paths
+# ==============================================================================
+
+# The closing stage repairs hold before its last routing, and a hold buffer
+# placed then can be more than the routed path needs. In run T13 an HB4
+# (103 ps at SS, 34 ps at FF) sat on the path from iq_first into the IQ
+# scheduler, which then read +0.3 ps of setup at sign-off and -7.2 ps in
+# flat timing, while its hold endpoints kept 42 ps at FF. A hold buffer on
+# a path with less than HOLD_RECOVERY_SETUP of setup slack at SS is taken
+# out where the hold slack through it at FF exceeds its own delay there.
+# The hold repair below puts back what the endpoints still need.
+proc pin_delay_fast {inst} {
+  set input  [get_pins [$inst getName]/A]
+  set output [get_pins [$inst getName]/Y]
+  set delays {}
+  foreach edge {rise fall} {
+    lappend delays [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+  }
+  tcl::mathfunc::max {*}$delays
+}
+
+# Candidates first, since a new search frees the paths of the last one
+set candidates [dict create]
+foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $::env(HOLD_RECOVERY_SETUP)] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack    [get_property $path slack]
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp {^hold} [$inst getName]] && [is_repeater $inst] &&
+        [get_property $pin direction] eq "output" && ![dict exists $candidates [$inst getName]]} {
+      dict set candidates [$inst getName] [list $endpoint $slack]
+    }
+  }
+}
+
+# One at a time, each judged with the ones before it gone. The buffer's
+# loads move to its input net, and the buffer and its output net go.
+proc remove_repeater {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads  [lsearch -all -inline -not [lmap iterm [$output getITerms] {
+                expr {[$iterm getInst] eq $inst ? "" : $iterm}
+              }] ""]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set hold_removed {}
+dict for {name found} $candidates {
+  set inst   [$block findInst $name]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]] || [$output isSpecial]} {
+    continue
+  }
+  set hold [find_timing_paths -scenes fast -path_delay min -through [get_pins $name/Y]]
+  if {$hold eq ""} {
+    continue
+  }
+  set hold_slack [get_property $hold slack]
+  set delay      [pin_delay_fast $inst]
+  puts [format "Hold buffer %s (%s) on a path to %s: setup %+.1f ps, hold %+.1f ps through it, %.1f ps at FF" \
+          $name [[$inst getMaster] getName] {*}$found $hold_slack $delay]
+  if {$hold_slack - $delay >= 0.0} {
+    set locked [lmap other $locked {expr {$other eq $inst ? [continue] : $other}}]
+    remove_repeater $inst
+    lappend hold_removed $name
+  }
+}
+puts "Hold buffers taken out: [llength $hold_removed] ([join $hold_removed])"
 
 # ==============================================================================
 # Repair on routed parasitics
@@ -242,9 +482,9 @@ if {[llength $north_trimmed]} {
 # mailbox read -12.7 ps of hold at sign-off against +8 ps in the stage.
 # Design repair runs first, as in the earlier stages, since setup repair
 # alone stopped in the global router's callbacks. Setup is repaired by
-# sizing only. The north trim clocks the delay collector up to 20 ps later
-# at FF, so the registers that capture a slice output keep the closing
-# stage's extra hold margin.
+# sizing only. The boundary trim clocks groups up to 20 ps later at FF, so
+# the registers that capture a slice output keep the closing stage's extra
+# hold margin.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -repair_tns 100 \
               -skip_buffering -skip_gate_cloning -skip_buffer_removal
@@ -256,8 +496,8 @@ if {[llength $wide_nets] > 0} {
   unset_dont_touch [get_nets $wide_nets]
   unset_dont_touch $wide_drivers
 }
-if {[llength $north_trimmed]} {
-  unset_dont_touch [get_cells $north_trimmed]
+if {[llength $clock_trimmed]} {
+  unset_dont_touch [get_cells $clock_trimmed]
 }
 report_stage "repaired, before routing"
 report_paths
@@ -269,7 +509,7 @@ legalize_resized $locked $masters
 # ==============================================================================
 
 set changed [changed_nets $before [net_pins]]
-puts "Chain buffers changed [llength $north_trimmed], nets to route again [llength $changed]"
+puts "Clock buffers changed [llength $clock_trimmed], hold buffers taken out [llength $hold_removed], nets to route again [llength $changed]"
 route_nets $changed $::env(ECO_OUTPUT)
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -35,11 +35,20 @@ export FIX_HOLD_MARGIN = 10
 # (lane 2 in run T11: +22.6 ps in the stage, 47.8 ps at sign-off).
 export LANE_CLOCK_TRIM = 15
 
-# A north group whose registers lie this many ps from their slice's port
-# registers gets slower delay buffers in the hold stage. The limit is
-# 44.4 ps, and the group's arrivals move by a few ps once its nets are
-# routed again.
-export NORTH_CLOCK_TRIM = 35
+# A slice clock pin this many ps from the mean of the eight pins gets other
+# delay buffers in the hold stage
+export SLICE_PIN_TRIM = 10
+
+# A group whose registers lie this many ps from their slice's port
+# registers, or from the block's port registers, gets other delay buffers
+# in the hold stage. The limit is 44.4 ps, and the group's arrivals move by
+# a few ps once its nets are routed again.
+export BOUNDARY_CLOCK_TRIM = 35
+
+# Hold buffers on paths with less setup slack than this at SS are taken out
+# in the hold stage where hold allows. The stage read the iq_first path
+# 13 ps better than sign-off in run T13.
+export HOLD_RECOVERY_SETUP = 30
 
 # The closing stage's setup margin: repair before routing read +0.1 ps in
 # run T10, with no room for the rerouted nets
