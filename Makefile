@@ -368,27 +368,78 @@ ci-flow:
 # changed revision: the patched copy and its synthesis (the equivalence,
 # size and netlist simulation checks read that netlist), the change order
 # on the routed slice, its cell count check, the top merged with it, and
-# the sign-off command on both. Each step runs even when an earlier check fails, and the target
-# fails if any did. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# the sign-off command on both. With make -j 3 the slice's sign-off and the
+# change order run beside the top's flow.
+#
+# A build step that fails stops only the steps that need it. A check keeps
+# its exit status in build/steps and lets the others run, and the target
+# fails at the end if any check failed. The top's sign-off waits for the
+# slice's, since its levels check reads that run. SIGNOFF_RECORD=--record
+# renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_JOBS   ?= 8
+SIGNOFF_JOBS   ?= 4
+STEPS          := build/steps
+SIGNOFF_STEPS  := swe_slice swe_top scan-shift four-state utilization vt-share flat-timing port-skew \
+                  ir-split eco-cells eco-signoff-slice eco-signoff-top
 
-signoff:
-	$(MAKE) slice-final
-	$(MAKE) slice-abstract
-	$(MAKE) top-final
-	$(MAKE) flow-pictures
-	status=0; \
-	signoff run signoff/swe_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/swe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	for check in scan-shift four-state flat-timing utilization vt-share port-skew ir-split; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco-tree || status=1; \
-	for target in eco-synth eco-final eco-abstract eco-cells eco-top eco-signoff-slice eco-signoff-top; do \
-	  $(MAKE) --no-print-directory $$target ECO_JOBS=$(SIGNOFF_JOBS) ECO_RECORD=$(SIGNOFF_RECORD) || status=1; \
+# $(call check_step,NAME,COMMAND)
+define check_step
+	mkdir -p $(STEPS)
+	rm -f $(STEPS)/$(1)
+	$(2); echo $$? > $(STEPS)/$(1)
+endef
+
+.PHONY: signoff signoff-flow-slice signoff-flow-top signoff-flow-eco signoff-flow-eco-top signoff-pictures \
+        $(addprefix step-,$(SIGNOFF_STEPS))
+
+signoff: signoff-pictures $(addprefix step-,$(SIGNOFF_STEPS))
+	@status=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	  code=$$(cat $(STEPS)/$$name 2>/dev/null || echo missing); \
+	  printf '%-20s %s\n' $$name $$( [ "$$code" = 0 ] && echo pass || echo "FAIL ($$code)" ); \
+	  [ "$$code" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Build steps
+signoff-flow-slice:
+	$(MAKE) --no-print-directory slice-final
+	$(MAKE) --no-print-directory slice-abstract
+
+signoff-flow-top: signoff-flow-slice
+	$(MAKE) --no-print-directory top-final
+
+signoff-pictures: signoff-flow-top
+	$(MAKE) --no-print-directory flow-pictures
+
+signoff-flow-eco: signoff-flow-slice
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-abstract
+
+signoff-flow-eco-top: signoff-flow-eco signoff-flow-top
+	$(MAKE) --no-print-directory eco-top
+
+# Checks
+step-swe_slice: signoff-flow-slice
+	$(call check_step,swe_slice,signoff run signoff/swe_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+
+step-swe_top: signoff-flow-top step-swe_slice
+	$(call check_step,swe_top,signoff run signoff/swe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD))
+
+step-scan-shift step-four-state step-utilization step-vt-share: step-%: signoff-flow-top
+	$(call check_step,$*,$(MAKE) --no-print-directory $*)
+
+step-flat-timing step-port-skew step-ir-split: step-%: step-swe_slice step-swe_top
+	$(call check_step,$*,$(MAKE) --no-print-directory $*)
+
+step-eco-cells step-eco-signoff-slice: step-%: signoff-flow-eco
+	$(call check_step,$*,$(MAKE) --no-print-directory $* ECO_JOBS=$(SIGNOFF_JOBS) ECO_RECORD=$(SIGNOFF_RECORD))
+
+step-eco-signoff-top: signoff-flow-eco-top step-eco-signoff-slice
+	$(call check_step,eco-signoff-top,$(MAKE) --no-print-directory eco-signoff-top ECO_JOBS=$(SIGNOFF_JOBS) \
+	  ECO_RECORD=$(SIGNOFF_RECORD))
 
 clean:
 	rm -rf build/signoff build/cases build/faults
