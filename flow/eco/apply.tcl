@@ -265,14 +265,162 @@ foreach name $clock_nets {
 }
 
 # ==============================================================================
+# Clock wires fixed for the route
+# ==============================================================================
+
+# The detailed router never rips up a net whose wire is FIXED and writes
+# nothing back for it. Every other routed net is written back from the
+# router's own shapes, and its repair passes rip up any of them at a marker.
+# The clock nets therefore get FIXED wires for the route and their ROUTED
+# wires back after it.
+
+# Opcodes and data as stored
+proc wire_codes {wire} {
+  set codes {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend codes [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $codes
+}
+
+# Codes without the path types
+proc wire_codes_untyped {codes} {
+  set untyped {}
+  foreach {opcode data} $codes {
+    # Path, short, junction and virtual wire opcodes carry the type in bits 5-7.
+    if {[lsearch -exact {0 1 2 13} [expr {$opcode & 0x1f}]] >= 0} {
+      set opcode [expr {$opcode & 0x1f}]
+    }
+    lappend untyped $opcode $data
+  }
+  return $untyped
+}
+
+# The decoder's getRect takes pointers, which Tcl cannot pass, so a
+# rectangle's four offsets are read from the data after its opcode.
+proc rect_offsets {wire index} {
+  lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}
+}
+
+# Items of a wire in decoder order
+proc wire_items {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $opcode \
+      $odb::dbWireDecoder_PATH      {lappend items [list path [$decoder getLayer]]} \
+      $odb::dbWireDecoder_JUNCTION  {lappend items [list junction [$decoder getJunctionValue]]} \
+      $odb::dbWireDecoder_SHORT     {lappend items [list short [$decoder getLayer] [$decoder getJunctionValue]]} \
+      $odb::dbWireDecoder_VWIRE     {lappend items [list vwire [$decoder getLayer] [$decoder getJunctionValue]]} \
+      $odb::dbWireDecoder_RULE      {lappend items [list rule [$decoder getRule]]} \
+      $odb::dbWireDecoder_POINT     {lappend items [list point {*}[$decoder getPoint]]} \
+      $odb::dbWireDecoder_POINT_EXT {lappend items [list point_ext {*}[$decoder getPoint_ext]]} \
+      $odb::dbWireDecoder_VIA       {lappend items [list via [$decoder getVia]]} \
+      $odb::dbWireDecoder_TECH_VIA  {lappend items [list tech_via [$decoder getTechVia]]} \
+      $odb::dbWireDecoder_RECT      {lappend items [list rect {*}[rect_offsets $wire [$decoder getJunctionId]]]} \
+      $odb::dbWireDecoder_ITERM     {lappend items [list iterm [$decoder getITerm]]} \
+      $odb::dbWireDecoder_BTERM     {lappend items [list bterm [$decoder getBTerm]]} \
+      default {error "wire of [[$wire getNet] getName]: opcode $opcode not known"}
+  }
+  $decoder -delete
+  return $items
+}
+
+# Wire encoded again with every path of one type. A path's rule follows it
+# in the items, and a junction writes its own first point.
+proc encode_wire {wire type} {
+  set items   [wire_items $wire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  for {set index 0} {$index < [llength $items]} {incr index} {
+    set operands [lassign [lindex $items $index] kind]
+    set rule {}
+    if {$kind in {path junction short vwire} && [lindex $items $index+1 0] eq "rule"} {
+      incr index
+      set rule [lindex $items $index 1]
+    }
+    switch $kind {
+      path {
+        $encoder newPath [lindex $operands 0] $type {*}$rule
+      }
+      junction {
+        incr index
+        set point [lassign [lindex $items $index] point_kind]
+        if {$point_kind eq "point_ext"} {
+          $encoder newPathExt [lindex $operands 0] [lindex $point 2] $type {*}$rule
+        } elseif {$point_kind eq "point"} {
+          $encoder newPath [lindex $operands 0] $type {*}$rule
+        } else {
+          error "wire of [[$wire getNet] getName]: junction without its point"
+        }
+      }
+      short     {$encoder newPathShort [lindex $operands 1] [lindex $operands 0] $type {*}$rule}
+      vwire     {$encoder newPathVirtualWire [lindex $operands 1] [lindex $operands 0] $type {*}$rule}
+      point     {$encoder addPoint {*}$operands}
+      point_ext {$encoder addPoint {*}$operands}
+      via       {$encoder addVia {*}$operands}
+      tech_via  {$encoder addTechVia {*}$operands}
+      rect      {$encoder addRect {*}$operands}
+      iterm     {$encoder addITerm {*}$operands}
+      bterm     {$encoder addBTerm {*}$operands}
+      default   {error "wire of [[$wire getNet] getName]: $kind out of place"}
+    }
+  }
+  $encoder end
+  $encoder -delete
+}
+
+# Named wires made FIXED, differing from the stored codes in type alone
+proc freeze_wires {names} {
+  set block  [ord::get_db_block]
+  set frozen [dict create]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set codes [wire_codes $wire]
+    encode_wire $wire FIXED
+    if {[wire_codes_untyped [wire_codes $wire]] ne [wire_codes_untyped $codes]} {
+      error "wire of $name changed in more than its type when fixed"
+    }
+    dict set frozen $name $codes
+  }
+  puts "Wires fixed for routing: [dict size $frozen]"
+  return $frozen
+}
+
+# Fixed wires made ROUTED again, each exactly as stored
+proc thaw_wires {frozen} {
+  set block [ord::get_db_block]
+  dict for {name codes} $frozen {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [wire_codes_untyped [wire_codes $wire]] ne [wire_codes_untyped $codes]} {
+      error "the router changed the fixed wire of $name"
+    }
+    encode_wire $wire ROUTED
+    if {[wire_codes $wire] ne $codes} {
+      error "wire of $name did not come back to its stored codes"
+    }
+  }
+  puts "Wires routed as before: [dict size $frozen]"
+}
+
+# ==============================================================================
 # Incremental routing
 # ==============================================================================
 
-# Only nets whose pins changed or moved lose their wires. Every other wire,
-# the clock nets' too, stays as routed.
+# Only nets whose pins changed or moved lose their wires. Read back from the
+# database, the clock nets' tapered pin stubs take their rule's double
+# spacing and sit too close to the rails (39 of 52 markers after the
+# incremental passes in run E2). The repair passes then rerouted 15 clock
+# nets and re-encoded 4 more, so the clock nets are fixed for the route.
 set changed [changed_nets $before_pins $after_pins]
 puts "Nets to route again: [llength $changed]"
+set frozen [freeze_wires $clock_nets]
 route_nets $changed $::env(ECO_OUTPUT)
+thaw_wires $frozen
 
 puts "Change order: cells added [llength $added], nets routed again [llength $changed]"
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
