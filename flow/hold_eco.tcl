@@ -81,33 +81,36 @@ proc worst_of {offsets} {
   return $worst
 }
 
-set pin_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set pins_trimmed {}
-dict for {column offset} [slice_pin_offsets] {
-  puts [format "Slice %d clock pin %+.1f ps at SS, %+.1f ps at FF from the mean" $column {*}$offset]
-}
-for {set column 0} {$column < 8} {incr column} {
-  set worst [worst_of [dict get [slice_pin_offsets] $column]]
-  if {abs($worst) <= $::env(SLICE_PIN_TRIM)} {
-    continue
-  }
-  set buffers {}
-  foreach inst [$block getInsts] {
-    if {[regexp "^slice_delay_${column}_(eco)?\\d+\$" [$inst getName]] &&
-        [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
-      lappend buffers $inst
+# BUFx4 delay buffers whose names match a pattern
+proc delay_buffers {pattern {except ""}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L" &&
+        [regexp $pattern [$inst getName]] && [$inst getName] ne $except} {
+      lappend found $inst
     }
   }
-  if {![llength $buffers]} {
-    puts "Slice $column: no delay buffer to change"
+  return $found
+}
+
+# Up to three buffers, in turn, each take the master that brings the
+# measure's worst offset nearest to zero, until it is within the limit.
+# Returns the buffers changed.
+proc trim_buffers {label buffers masters measure limit} {
+  set worst   [{*}$measure]
+  set changed {}
+  if {abs($worst) > $limit && ![llength $buffers]} {
+    puts "$label: no delay buffer to change"
   }
   foreach inst [lrange $buffers 0 2] {
+    if {abs($worst) <= $limit} {
+      break
+    }
     set best_master BUFx4_ASAP7_75t_L
     set best_worst  $worst
-    foreach master $pin_masters {
+    foreach master $masters {
       replace_cell [get_cells [$inst getName]] $master
-      set trial [worst_of [dict get [slice_pin_offsets] $column]]
+      set trial [{*}$measure]
       if {abs($trial) < abs($best_worst) - 2.0} {
         set best_master $master
         set best_worst  $trial
@@ -115,14 +118,24 @@ for {set column 0} {$column < 8} {incr column} {
     }
     replace_cell [get_cells [$inst getName]] $best_master
     if {$best_master ne "BUFx4_ASAP7_75t_L"} {
-      puts [format "Slice %d: %s to %s, %+.1f ps from the mean" $column [$inst getName] $best_master $best_worst]
-      lappend pins_trimmed [$inst getName]
+      puts [format "%s: %s to %s, worst %+.1f ps" $label [$inst getName] $best_master $best_worst]
+      lappend changed [$inst getName]
       set worst $best_worst
     }
-    if {abs($worst) <= $::env(SLICE_PIN_TRIM)} {
-      break
-    }
   }
+  return $changed
+}
+
+set pin_masters {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                 HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set pins_trimmed {}
+dict for {column offset} [slice_pin_offsets] {
+  puts [format "Slice %d clock pin %+.1f ps at SS, %+.1f ps at FF from the mean" $column {*}$offset]
+}
+for {set column 0} {$column < 8} {incr column} {
+  lappend pins_trimmed {*}[trim_buffers "Slice $column" [delay_buffers "^slice_delay_${column}_(eco)?\\d+\$"] \
+                             $pin_masters [list apply {{column} {worst_of [dict get [slice_pin_offsets] $column]}} $column] \
+                             $::env(SLICE_PIN_TRIM)]
 }
 dict for {column offset} [slice_pin_offsets] {
   puts [format "Slice %d clock pin %+.1f ps at SS, %+.1f ps at FF from the mean, trimmed" $column {*}$offset]
@@ -194,16 +207,13 @@ proc driver_through {net} {
   return "NULL"
 }
 
-# The top's core_clk registers behind the signal pins of a slice or the
-# block, through repeaters
-proc registers_at {iterms} {
+# The top's core_clk registers behind pins of a slice or the block, through
+# repeaters, as pairs of a net and whether the pin drives it. A block input
+# drives its registers as a slice output does.
+proc registers_at {pins} {
   set found {}
-  foreach iterm $iterms {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
+  foreach {net drives} $pins {
+    if {$drives} {
       set insts [lmap load [loads_through $net is_repeater is_flip_flop] {$load getInst}]
     } else {
       set insts [list [driver_through $net]]
@@ -218,34 +228,25 @@ proc registers_at {iterms} {
 }
 
 proc slice_registers {slice} {
-  registers_at [lsearch -all -inline -not [lmap iterm [$slice getITerms] {
-    expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" &&
-          [[$iterm getMTerm] getName] ni {core_clk ring_clk} ? $iterm : ""}
-  }] ""]
-}
-
-# A block port is seen from inside: an input drives its registers as a
-# slice output would.
-proc port_registers {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" ||
-        [regexp {^(scan_|core_clk$|ring_clk$)} [$bterm getName]]} {
-      continue
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      set insts [lmap load [loads_through $net is_repeater is_flip_flop] {$load getInst}]
-    } else {
-      set insts [list [driver_through $net]]
-    }
-    foreach inst $insts {
-      if {$inst ne "NULL" && $inst ni $found && [is_core_register $inst]} {
-        lappend found $inst
-      }
+  set pins {}
+  foreach iterm [$slice getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" &&
+        [[$iterm getMTerm] getName] ni {core_clk ring_clk}} {
+      lappend pins [$iterm getNet] [$iterm isOutputSignal]
     }
   }
-  return $found
+  registers_at $pins
+}
+
+proc port_registers {} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL" &&
+        ![regexp {^(scan_|core_clk$|ring_clk$)} [$bterm getName]]} {
+      lappend pins [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]
+    }
+  }
+  registers_at $pins
 }
 
 # Group of a register: the first delay chain up its clock path
@@ -342,48 +343,16 @@ set groups_trimmed {}
 foreach group [lsort -dictionary [dict keys $groups]] {
   set members [dict get $groups $group]
   set offsets [group_offset $members]
-  set worst   [lindex $offsets 0]
   set references [lsort -unique [lmap member $members {lindex $member 1}]]
   puts [format "Group %s (%s): %d registers, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
           $group [join $references ,] [llength $members] {*}[lrange $offsets 1 end]]
-  if {abs($worst) <= $::env(BOUNDARY_CLOCK_TRIM)} {
-    continue
-  }
-
-  # Delay buffers beside the tap
-  set heads {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L" &&
-        [regexp "^chain_${group}_(eco)?\\d+\$" [$inst getName]] &&
-        [$inst getName] ne "chain_${group}_0"} {
-      lappend heads $inst
-    }
-  }
-  if {![llength $heads]} {
-    puts "Group $group: no delay buffer to change"
-  }
-  foreach inst [lrange $heads 0 2] {
-    set best_master BUFx4_ASAP7_75t_L
-    set best_worst  $worst
-    foreach master $delay_masters {
-      replace_cell [get_cells [$inst getName]] $master
-      set trial [group_offset $members]
-      if {abs([lindex $trial 0]) < abs($best_worst) - 2.0} {
-        set best_master $master
-        set best_worst  [lindex $trial 0]
-        set offsets     $trial
-      }
-    }
-    replace_cell [get_cells [$inst getName]] $best_master
-    if {$best_master ne "BUFx4_ASAP7_75t_L"} {
-      puts [format "Group %s: %s to %s, %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
-              $group [$inst getName] $best_master {*}[lrange $offsets 1 end]]
-      lappend groups_trimmed [$inst getName]
-      set worst $best_worst
-    }
-    if {abs($worst) <= $::env(BOUNDARY_CLOCK_TRIM)} {
-      break
-    }
+  set trimmed [trim_buffers "Group $group" [delay_buffers "^chain_${group}_(eco)?\\d+\$" chain_${group}_0] \
+                 $delay_masters [list apply {{members} {lindex [group_offset $members] 0}} $members] \
+                 $::env(BOUNDARY_CLOCK_TRIM)]
+  if {[llength $trimmed]} {
+    puts [format "Group %s trimmed: %+.1f to %+.1f ps at SS, %+.1f to %+.1f ps at FF" \
+            $group {*}[lrange [group_offset $members] 1 end]]
+    lappend groups_trimmed {*}$trimmed
   }
 }
 set clock_trimmed [concat $pins_trimmed $groups_trimmed]
