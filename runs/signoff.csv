@@ -28,7 +28,7 @@ swe_slice_eco,synth_cells,50519
 swe_slice_eco,timed_endpoints,26288
 swe_slice_eco,wire_length_um,256552
 swe_top,bench_push_cycles,43139
-swe_top,cell_area_um2,3826.58
+swe_top,cell_area_um2,3825.47
 swe_top,core_area_um2,200200
 swe_top,die_area_um2,201172
 swe_top,excepted_endpoints,658
@@ -37,10 +37,10 @@ swe_top,hold_slack_ns,0.010015
 swe_top,max_delays_ns,12.888
 swe_top,period_ns,0.888
 swe_top,power_mw,459.928
-swe_top,setup_slack_ns,0.000346
+swe_top,setup_slack_ns,0.019614
 swe_top,synth_cells,23816
 swe_top,timed_endpoints,21096
-swe_top,wire_length_um,210756
+swe_top,wire_length_um,210748
 swe_top_eco,bench_push_cycles,43139
 swe_top_eco,cell_area_um2,3826.58
 swe_top_eco,core_area_um2,200200
