@@ -149,7 +149,7 @@ procedures too.
 -----------
 
 The table gives each corner's cell libraries and conditions, as the
-headers of the slice's timing models from run S8 give them.
+headers of the slice's timing models from run S9 give them.
 
 =========  =============  ========  ===========
 Corner     Cell library   Supply    Temperature
@@ -176,11 +176,10 @@ pass through no macro, because every slice port has its register beside
 the pin.
 
 The kit's extraction rules hold a single process corner. The three SPEF
-files of a level therefore carry the same parasitics. In the first views
-runs, on run S8's slice and on the changed slice, and in the top's, on run
-T12's database and on the top merged with the changed slice, they differed
-only in the date in their header. Corner differences come from the cell libraries
-alone.
+files of a level therefore carry the same parasitics. In the views of runs
+S9, E3 and T14 and of T14 merged with E3, as in the first views runs, the
+slow and fast files differed only in their header. Corner differences
+come from the cell libraries alone.
 
 4.4 Inputs
 ----------

@@ -43,6 +43,8 @@ T12   swe_top     signoff run     +20.0        0            +7.4        0       
 S9    swe_slice   signoff run     +19.3        0            +10.7       0         0      54,904    7,267 um2
 E2    swe_slice   signoff run     +14.2        0            +10.7       0         0      54,979    7,275 um2
 T13   swe_top     signoff run     +0.3         0            +10.0       0         0      26,875    3,827 um2
+T14   swe_top     signoff run     +19.6        0            +10.0       0         0      26,864    3,825 um2
+E3    swe_slice   signoff run     +14.1        0            +10.7       0         0      54,979    7,275 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -80,7 +82,11 @@ netlist as S8, routing not repeated exactly), E2 the change order on S9,
 and T13 the top on S9's views, with the north clock trim in the hold stage
 (hold stage of 53a2b24 on the closing database of 71c9335); its cell
 count is the hold stage's before routing. T13 merged with E2 passed the
-changed top's sign-off too (``swe_top_eco``, 29 checks).
+changed top's sign-off too (``swe_top_eco``, 29 checks). T14 is the top
+rebuilt from the fix stage with the hold stage's slice pin balance,
+boundary clock trim and hold buffer recovery (layout of 0ff477e, rebuilt
+byte for byte there), and E3 the change order on S9 with the clock nets'
+wires fixed for its routing (be2e4f4).
 
 2 Records
 =========
@@ -118,6 +124,10 @@ changed top's sign-off too (``swe_top_eco``, 29 checks).
 * ``t13_north_trim.rst``: the clean rebuild of both levels and the change
   order, ``make signoff`` without the changed synthesis, the cause of the
   boundary port skew and the north trim in the hold stage.
+* ``t14_boundary_trim.rst``: the slice pins balanced, every group trimmed
+  against the slices that it faces, hold buffers taken off short setup
+  paths, T14's sign-off with every own check passing, and the change
+  order with its clock wires kept (E3).
 
 3 Report excerpts
 =================
@@ -137,7 +147,9 @@ E1's run in the patched copy, and ``swe_top_T11.txt`` and
 ``swe_top_T12.txt`` from T11's and T12's runs. ``swe_slice_S9.txt``,
 ``swe_slice_eco_E2.txt`` and ``swe_top_T13.txt`` come from the runs of the
 clean rebuild on 2026-12-25, and ``swe_top_eco_T13.txt`` from the changed
-top's run on T13 merged with E2.
+top's run on T13 merged with E2. ``swe_top_T14.txt`` and
+``swe_slice_eco_E3.txt`` come from the runs of T14 and E3, and
+``swe_top_eco_T14.txt`` from the changed top's run on T14 merged with E3.
 
 4 Release runs
 ==============

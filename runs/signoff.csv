@@ -19,14 +19,14 @@ swe_slice_eco,core_area_um2,20233.5
 swe_slice_eco,die_area_um2,20340
 swe_slice_eco,excepted_endpoints,136
 swe_slice_eco,exceptions,10
-swe_slice_eco,hold_slack_ns,0.010662
+swe_slice_eco,hold_slack_ns,0.0107
 swe_slice_eco,max_delays_ns,0.888
 swe_slice_eco,period_ns,0.888
-swe_slice_eco,power_mw,55.8655
-swe_slice_eco,setup_slack_ns,0.014183
+swe_slice_eco,power_mw,55.8652
+swe_slice_eco,setup_slack_ns,0.014144
 swe_slice_eco,synth_cells,50519
 swe_slice_eco,timed_endpoints,26288
-swe_slice_eco,wire_length_um,256552
+swe_slice_eco,wire_length_um,256550
 swe_top,bench_push_cycles,43139
 swe_top,cell_area_um2,3825.47
 swe_top,core_area_um2,200200
