@@ -156,18 +156,21 @@ top's run on T13 merged with E2. ``swe_top_T14.txt`` and
 
 ``signoff run NAME.toml --release`` applies the release bars, under which
 an open item fails. It ran on 2026-12-24 and 2026-12-25 on the databases
-of S8 and E1, each with a folder of its own (``--out``), at three jobs.
-The table gives the command's last lines.
+of S8 and E1, and again on 2026-12-25 on S9, T14, E3 and T14 merged with
+E3 once ``signoff/pending`` was empty, each with a folder of its own
+(``--out``), at three or four jobs. The table gives the command's last
+lines of the later runs (``runs/t14_boundary_trim.rst``, section 7).
 
 =================  ==================================================================
 Configuration      Verdict
 =================  ==================================================================
 ``swe_slice``      SIGNOFF PASS swe_slice: 29 passed; not applicable: frozen,
-                   antenna, rebuilt, levels, faults
+                   antenna, rebuilt, levels, faults (S9)
+``swe_top``        SIGNOFF PASS swe_top: 30 passed; not applicable: frozen,
+                   antenna, rebuilt, faults (T14)
 ``swe_slice_eco``  SIGNOFF PASS swe_slice_eco: 29 passed; not applicable: lock,
-                   antenna, rebuilt, levels, faults (run in the patched copy,
+                   antenna, rebuilt, levels, faults (E3, run in the patched copy,
                    where the lock comparison does not apply)
-``swe_top``        not run: the project's own flat timing and boundary port
-                   skew checks are open on T13
-``swe_top_eco``    not run, as for ``swe_top``
+``swe_top_eco``    no verdict: started last, its DRC had not finished when
+                   this record was written
 =================  ==================================================================

@@ -42,7 +42,7 @@ swe_top,synth_cells,23816
 swe_top,timed_endpoints,21096
 swe_top,wire_length_um,210748
 swe_top_eco,bench_push_cycles,43139
-swe_top_eco,cell_area_um2,3826.58
+swe_top_eco,cell_area_um2,3825.47
 swe_top_eco,core_area_um2,200200
 swe_top_eco,die_area_um2,201172
 swe_top_eco,excepted_endpoints,658
@@ -50,8 +50,8 @@ swe_top_eco,exceptions,22
 swe_top_eco,hold_slack_ns,0.010015
 swe_top_eco,max_delays_ns,12.888
 swe_top_eco,period_ns,0.888
-swe_top_eco,power_mw,459.998
-swe_top_eco,setup_slack_ns,0.000346
+swe_top_eco,power_mw,459.996
+swe_top_eco,setup_slack_ns,0.019614
 swe_top_eco,synth_cells,23816
 swe_top_eco,timed_endpoints,21096
-swe_top_eco,wire_length_um,210756
+swe_top_eco,wire_length_um,210748
