@@ -244,8 +244,8 @@ Configuration      Verdict
 ``swe_slice_eco``  SIGNOFF PASS swe_slice_eco: 29 passed; not applicable: lock,
                    antenna, rebuilt, levels, faults (E3, run in the patched copy,
                    where the lock comparison does not apply)
-``swe_top_eco``    no verdict: started last, its DRC had not finished when
-                   this record was written
+``swe_top_eco``    SIGNOFF PASS swe_top_eco: 30 passed; not applicable: lock,
+                   antenna, rebuilt, faults (T14 with E3, run in the patched copy)
 =================  ==================================================================
 
 8 Not run

@@ -24,8 +24,7 @@ on the routed slice with every clock wire kept as routed (run E3, 75 cells
 added, `make eco-cells` passes). The changed slice gives SIGNOFF PASS in
 its own configuration (28 checks), as does the top merged with it (29
 checks, T14 with E3, frozen 18 of 18). `signoff run --release` gives
-SIGNOFF PASS on S9, T14 and E3; on T14 with E3 it had not finished
-when these figures were written.
+SIGNOFF PASS on S9, T14, E3 and T14 with E3.
 `signoff/pending` is empty. What stays open is listed below.
 
 ## Targets and measured results
