@@ -207,6 +207,9 @@ $(eval $(call stamp_rule,top_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tc
 $(eval $(call stamp_rule,top_fix,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/fix_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv,$(TOP_STAGES),FIX_HOLD_MARGIN|SLICE_PIN_TRIM|BOUNDARY_CLOCK_TRIM|HOLD_RECOVERY_SETUP|CROSSING_HOLD_MARGIN|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
+# The slice's port figures are made here on first use, ahead of their hash.
+$(STAMPS)/top_hold.sha: | $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv
+
 $(eval $(call stamp_rule,top_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl $(PROJECT_ROOT)/flow/gds_stable.py $(SLICE_OUT)/final.gds,$(TOP_STAGES),NONE))
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb
