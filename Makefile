@@ -396,7 +396,7 @@ signoff: signoff-pictures $(addprefix step-,$(SIGNOFF_STEPS))
 	@status=0; \
 	for name in $(SIGNOFF_STEPS); do \
 	  code=$$(cat $(STEPS)/$$name 2>/dev/null || echo missing); \
-	  printf '%-20s %s\n' $$name $$( [ "$$code" = 0 ] && echo pass || echo "FAIL ($$code)" ); \
+	  printf '%-20s %s\n' $$name "$$( [ "$$code" = 0 ] && echo pass || echo "FAIL ($$code)" )"; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; \
 	exit $$status

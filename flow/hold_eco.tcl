@@ -370,8 +370,11 @@ if {[llength $clock_trimmed]} {
 # scheduler, which then read +0.3 ps of setup at sign-off and -7.2 ps in
 # flat timing, while its hold endpoints kept 42 ps at FF. A hold buffer on
 # a path with less than HOLD_RECOVERY_SETUP of setup slack at SS is taken
-# out where the hold slack through it at FF exceeds its own delay there.
-# The hold repair below puts back what the endpoints still need.
+# out where the hold slack through it at FF, less its own delay there, keeps
+# HOLD_RECOVERY_MARGIN. Otherwise an HB buffer takes the smallest HB master
+# that keeps that margin. In the release run the repair below put back an
+# HB4 that had been taken out with 10.9 ps left, and sign-off then read
+# -5.0 ps of setup through it.
 proc pin_delay_fast {inst} {
   set input  [get_pins [$inst getName]/A]
   set output [get_pins [$inst getName]/Y]
@@ -419,6 +422,7 @@ proc remove_repeater {inst} {
 }
 
 set hold_removed {}
+set hold_resized {}
 dict for {name found} $candidates {
   set inst   [$block findInst $name]
   set output [[$inst findITerm Y] getNet]
@@ -433,13 +437,35 @@ dict for {name found} $candidates {
   set delay      [pin_delay_fast $inst]
   puts [format "Hold buffer %s (%s) on a path to %s: setup %+.1f ps, hold %+.1f ps through it, %.1f ps at FF" \
           $name [[$inst getMaster] getName] {*}$found $hold_slack $delay]
-  if {$hold_slack - $delay >= 0.0} {
+  if {$hold_slack - $delay >= $::env(HOLD_RECOVERY_MARGIN)} {
     set locked [lmap other $locked {expr {$other eq $inst ? [continue] : $other}}]
     remove_repeater $inst
     lappend hold_removed $name
+    continue
+  }
+
+  set original [[$inst getMaster] getName]
+  if {![regexp {^HB([2-4])xp67_} $original -> size]} {
+    continue
+  }
+  set kept $original
+  for {set smaller 1} {$smaller < $size} {incr smaller} {
+    set master [regsub {^HB[2-4]} $original "HB$smaller"]
+    replace_cell [get_cells $name] $master
+    set trial [get_property [find_timing_paths -scenes fast -path_delay min -through [get_pins $name/Y]] slack]
+    if {$trial >= $::env(HOLD_RECOVERY_MARGIN)} {
+      set kept $master
+      puts [format "Hold buffer %s to %s: hold %+.1f ps through it" $name $master $trial]
+      break
+    }
+  }
+  replace_cell [get_cells $name] $kept
+  if {$kept ne $original} {
+    lappend hold_resized $name
   }
 }
 puts "Hold buffers taken out: [llength $hold_removed] ([join $hold_removed])"
+puts "Hold buffers made smaller: [llength $hold_resized] ([join $hold_resized])"
 
 # ==============================================================================
 # Repair on routed parasitics
@@ -478,7 +504,7 @@ legalize_resized $locked $masters
 # ==============================================================================
 
 set changed [changed_nets $before [net_pins]]
-puts "Clock buffers changed [llength $clock_trimmed], hold buffers taken out [llength $hold_removed], nets to route again [llength $changed]"
+puts "Clock buffers changed [llength $clock_trimmed], hold buffers taken out [llength $hold_removed], made smaller [llength $hold_resized], nets to route again [llength $changed]"
 route_nets $changed $::env(ECO_OUTPUT)
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -50,6 +50,10 @@ export BOUNDARY_CLOCK_TRIM = 35
 # 13 ps better than sign-off in run T13.
 export HOLD_RECOVERY_SETUP = 30
 
+# Hold slack at FF that a recovered path keeps, the repair's margin and
+# 5 ps for the rerouted nets
+export HOLD_RECOVERY_MARGIN = 15
+
 # The closing stage's setup margin: repair before routing read +0.1 ps in
 # run T10, with no room for the rerouted nets
 export CLOSE_SETUP_MARGIN = 5
