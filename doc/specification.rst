@@ -812,10 +812,13 @@ hold buffers are more than the routed paths need. In run T13 an HB4 of 103
 ps at SS sat on the path from ``iq_first`` into the IQ scheduler, which read
 +0.3 ps of setup at sign-off and -7.2 ps in flat timing. A hold buffer on a
 path with less than 30 ps of setup slack at SS is taken out, one at a time,
-where the hold slack through it at FF exceeds its own delay there. The
-hold repair that follows puts back what the endpoints still need and keeps
-the closing stage's extra margin at the registers that capture a slice
-output.
+where the hold slack through it at FF, less its own delay there, keeps 15
+ps. That is the repair's 10 ps margin and 5 ps for the rerouted nets. An
+HB buffer that cannot go takes the smallest HB master that keeps the same
+15 ps. A buffer taken out with less left is put back by the repair, as
+happened on the ``iq_valid`` path of the release run R1. The hold repair
+that follows puts back what the endpoints still need and keeps the closing
+stage's extra margin at the registers that capture a slice output.
 
 9 Throughput
 ============

@@ -45,6 +45,10 @@ E2    swe_slice   signoff run     +14.2        0            +10.7       0       
 T13   swe_top     signoff run     +0.3         0            +10.0       0         0      26,875    3,827 um2
 T14   swe_top     signoff run     +19.6        0            +10.0       0         0      26,864    3,825 um2
 E3    swe_slice   signoff run     +14.1        0            +10.7       0         0      54,979    7,275 um2
+S10   swe_slice   signoff run     +19.3        0            +10.7       0         0      54,904    7,267 um2
+E4    swe_slice   signoff run     +18.9        0            +10.7       0         0      54,979    7,275 um2
+T15   swe_top     signoff run     -5.0         -5.0         +9.4        0         0      26,869    3,826 um2
+T16   swe_top     signoff run     +23.4        0            +9.4        0         0      26,870    3,826 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -86,7 +90,13 @@ changed top's sign-off too (``swe_top_eco``, 29 checks). T14 is the top
 rebuilt from the fix stage with the hold stage's slice pin balance,
 boundary clock trim and hold buffer recovery (layout of 0ff477e, rebuilt
 byte for byte there), and E3 the change order on S9 with the clock nets'
-wires fixed for its routing (be2e4f4).
+wires fixed for its routing (be2e4f4). S10, E4 and T15 are the release
+run R1, the first ``make signoff`` from a clean checkout (92f2c98,
+continued at 684b264 after its hold stage stopped on a missing
+prerequisite). T15 merged with E4 failed the changed top's sign-off on
+the same path as T15. T16 is T15 again from the hold stage, with hold
+buffers on short setup paths made smaller instead of taken out (hold
+stage of 4d848a8, in a copy of R1's folder).
 
 2 Records
 =========
@@ -128,6 +138,9 @@ wires fixed for its routing (be2e4f4).
   against the slices that it faces, hold buffers taken off short setup
   paths, T14's sign-off with every own check passing, and the change
   order with its clock wires kept (E3).
+* ``r1_release.rst``: the first ``make signoff`` from a clean checkout,
+  its stop on a missing prerequisite, the top's setup miss behind
+  ``iq_valid`` and its cause in the hold stage, and T16.
 
 3 Report excerpts
 =================
@@ -150,6 +163,8 @@ clean rebuild on 2026-12-25, and ``swe_top_eco_T13.txt`` from the changed
 top's run on T13 merged with E2. ``swe_top_T14.txt`` and
 ``swe_slice_eco_E3.txt`` come from the runs of T14 and E3, and
 ``swe_top_eco_T14.txt`` from the changed top's run on T14 merged with E3.
+``swe_slice_S10.txt``, ``swe_slice_eco_E4.txt`` and ``swe_top_T15.txt``
+come from the release run R1, and ``swe_top_T16.txt`` from T16's run.
 
 4 Release runs
 ==============
@@ -174,3 +189,7 @@ Configuration      Verdict
 ``swe_top_eco``    SIGNOFF PASS swe_top_eco: 30 passed; not applicable: lock,
                    antenna, rebuilt, faults (T14 with E3, run in the patched copy)
 =================  ==================================================================
+
+In the release run R1 it ran again on S10 and E4 and gave SIGNOFF PASS
+with 29 checks on each (``runs/r1_release.rst``, section 3). It was not
+run on T15, whose normal run failed, nor on T16.

@@ -9,22 +9,35 @@ sit in one row under the block top `swe_top`.
 
 ![swe_top: eight slices with their five SRAM macros each, the channels, the west region and the two strips](runs/pictures/swe_top_layout.png)
 
-The design is **not signed off**, because `make signoff` has not yet run
-in one go from a clean checkout. Run stage by stage from the committed
-files, every level passes the sign-off command and every one of the
-project's own checks. The slice gives SIGNOFF PASS on its outline of
-98.604 x 206.28 um (run S9, 28 checks, recorded), and the top, a block of
-899.856 x 223.56 um (4.03 to 1), gives SIGNOFF PASS with 29 checks (run
-T14, recorded): setup +19.6 ps at SS, hold +10.0 ps at FF, port skew 33.8
-ps against 44.4, no pin over the slew limit, DRC, LVS and IR drop clean.
-On T14 with S9 the project's flat timing passes (setup +10.6 ps at SS,
-hold +3.7 ps at FF) and so does the boundary port skew check (worst 38.2
-ps against 44.4), which T13 failed. The change order is applied as an ECO
-on the routed slice with every clock wire kept as routed (run E3, 75 cells
-added, `make eco-cells` passes). The changed slice gives SIGNOFF PASS in
-its own configuration (28 checks), as does the top merged with it (29
-checks, T14 with E3, frozen 18 of 18). `signoff run --release` gives
-SIGNOFF PASS on S9, T14, E3 and T14 with E3.
+The design is **not signed off**. The first `make -j 3 signoff` from a
+clean checkout (release run R1, commit `92f2c98`, continued at `684b264`
+after a missing prerequisite, [runs/r1_release.rst](runs/r1_release.rst))
+rebuilt both levels and the change order. The slice and the changed slice
+gave SIGNOFF PASS (runs S10 and E4, 28 checks each, and 29 with
+`--release`). The top and the changed top gave SIGNOFF FAIL on one setup
+path of -5.0 ps at SS from `iq_valid` (T15), which the project's flat
+timing also failed (-15.5 ps). Every other check of the command and every
+other own check passed. The hold stage had taken a hold buffer off that
+path and its repair had put the same buffer back. The stage now makes
+such buffers smaller instead, and run again from R1's closing database
+(T16) the top gives SIGNOFF PASS with 29 checks (setup +23.4 ps at SS,
+hold +9.4 ps at FF), and flat timing passes (+18.1 ps). An uninterrupted
+`make signoff` of the current commit has not been run.
+
+Before R1, run stage by stage from the committed files, every level
+passed the sign-off command and every one of the project's own checks.
+The slice gave SIGNOFF PASS on its outline of 98.604 x 206.28 um (run S9,
+28 checks, recorded), and the top, a block of 899.856 x 223.56 um (4.03
+to 1), SIGNOFF PASS with 29 checks (run T14, recorded): setup +19.6 ps at
+SS, hold +10.0 ps at FF, port skew 33.8 ps against 44.4, no pin over the
+slew limit, DRC, LVS and IR drop clean. On T14 with S9 the project's flat
+timing passed (setup +10.6 ps at SS, hold +3.7 ps at FF) and so did the
+boundary port skew check (worst 38.2 ps against 44.4). The change order
+is applied as an ECO on the routed slice with every clock wire kept as
+routed (run E3, 75 cells added, `make eco-cells` passes). The changed
+slice gave SIGNOFF PASS in its own configuration (28 checks), as did the
+top merged with it (29 checks, T14 with E3, frozen 18 of 18). `signoff
+run --release` gave SIGNOFF PASS on S9, T14, E3 and T14 with E3.
 `signoff/pending` is empty. What stays open is listed below.
 
 ## Targets and measured results
@@ -37,6 +50,11 @@ S9, layout of commit `0ff477e`, rebuilt byte for byte there), also
 recorded, and own checks marked "T14 with S9" ran on the two sign-off
 runs' outputs. Figures that touch the SRAMs or the slices' views are
 estimates, since the SRAM models are typical-only.
+The release run R1 and run T16 are not in the table. Their figures and
+verdicts are in [runs/r1_release.rst](runs/r1_release.rst), and
+`runs/signoff.csv` now holds the recorded figures of S10, E4 and T16 for
+the slice, the changed slice and the top, and of T14 with E3 for the
+changed top.
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 | Target (specification's limit)              | Measured                                   | State |
@@ -99,10 +117,10 @@ slice's views from that placement, synthesizes and floorplans the top,
 holds both to the floorplan and scan targets and the block to an outline
 of 3.6 to 4.4 to 1 (`scripts/check_floorplan.tcl`, also shown failing on a
 deliberate fault of each kind), and runs `signoff run --early` on both
-levels. On a fresh clone of commit `959fce9` it passed in 25 minutes,
-run at the lowest priority on this 15-core machine beside three sign-off
-runs (18 minutes on `9d37805`). Later commits change only documents and
-records.
+levels. On a fresh clone of commit `4d848a8` it passed in 12 minutes,
+run at the lowest priority on this 15-core machine beside a sign-off run
+(25 minutes on `959fce9` beside three). Later commits change only
+documents and records.
 
 `make -j 3 signoff` rebuilds both levels to GDS, writes the slice's views
 one corner a session, runs `signoff run` on both levels and the project's
@@ -117,11 +135,10 @@ slice's sign-off and the change order run beside the top's flow, a failed
 check does not stop the others, and each check's exit status is kept in
 `build/steps` and listed at the end. Only one `make` may run in a build
 folder at a time, since two would rebuild the same stages side by side.
-Run stage by stage from an empty build area, the slice took 45 minutes to
-GDS and views, the top about two and a half hours to GDS, and the sign-off
-runs 40 minutes (slice, four jobs) and 45 minutes (top, twelve jobs); the
-whole target has not yet been run in one go. Its checks, run through
-`make -j 3 -k` on T14 and E3, took about 90 minutes.
+In the release run R1 from a clean checkout, the slice took 45 minutes
+to GDS and views and the top's flow about two and a half hours, and the
+whole target 4 hours 47 minutes in two parts, since it stopped once on a
+missing prerequisite (`runs/r1_release.rst`).
 
 Stage targets: `make slice-cts`, `slice-route`, `slice-eco`, `slice-final`,
 `slice-abstract`, `top-cts`, `top-grt`, `top-route`, `top-eco` (one round
@@ -167,13 +184,12 @@ views VIEWS_REVISION=eco`, written from S9, E3 and T14 on 2026-12-25), and
 
 Open:
 
-- Release 1.0: `make signoff` has not run in one go from a clean
-  checkout. With three jobs it should take about four and a half hours
-  (the slice's flow, then the top's beside the slice's sign-off and the
-  change order, then the top's sign-off beside the changed top's), which
-  did not fit in this session beside the runs above. The release runs of
-  the sign-off command (section 7 of `runs/t14_boundary_trim.rst`) ran on
-  the databases built stage by stage.
+- Release 1.0: one uninterrupted `make -j 3 signoff` of the current
+  commit from a clean checkout, with SIGNOFF PASS at both levels and both
+  revisions and every own check passing. R1 (4 hours 47 minutes of run
+  time) failed at the top on the path below, and its fix is shown only on
+  T16, a continuation of R1 from the top's closing database. T16 was not
+  merged with the changed slice, and no `--release` run was made on it.
 - The slice's view step publishes a port register mean that counts
   registers deeper than the ports and lies 25 ps before the port skew
   check's figure at SS (`runs/t13_north_trim.rst`, section 2). The tree
@@ -183,7 +199,11 @@ Open:
   group), flat hold +3.7 ps at FF.
 - Top input budget behind `iq_valid` and `iq_first`: the reference
   register of the input delay is clocked with the late derate and the
-  capture registers with the early one, with no reconvergence credit. The
-  top's worst setup path (+19.6 ps, T14) starts at `iq_valid`, through a
-  hold buffer that the hold stage's repair put back at its endpoint.
+  capture registers with the early one, with no reconvergence credit, and
+  the pin reaches the beat counter through five gates. The hold repair
+  puts HB4 buffers (about 40 ps at FF, 110 ps at SS) on them, so each
+  picosecond of hold margin bought there costs nearly three of setup.
+  T14's worst setup path (+19.6 ps) and T15's miss (-5.0 ps) both ran
+  through such a buffer. A port register on `iq_valid` would remove the
+  conflict but changes the interface timing, and has not been made.
 - Mutant survivors, listed in `doc/verification.rst`.
