@@ -92,7 +92,7 @@ ECO_RUN  = $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(1) RUN_LOG_NAME_STE
 eco-synth:
 	test -f $(ECO_TREE)/tests/cases/level.iq.hex || { echo "FAIL no patched copy in $(ECO_TREE)"; exit 1; }
 	$(ECO_SYNTH_ORFS) clean_synth
-	$(ECO_SYNTH_ORFS) synth
+	$(ECO_SYNTH_ORFS) -j 1 synth
 	cp $(ECO_SYNTH)/results/1_2_yosys.v $(ECO_CHANGED)
 	for level in base changed; do \
 	  netlist=$$( [ $$level = base ] && echo $(SLICE_RESULTS)/1_synth.v || echo $(ECO_CHANGED) ); \

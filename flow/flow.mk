@@ -88,10 +88,13 @@ slice-eco:          $(SLICE_RESULTS)/5_2_eco.odb
 slice-final:        $(SLICE_OUT)/final.odb
 
 # Synthesis. The platform's own rules do not see every source here, so its
-# results are cleared first.
+# results are cleared first. Its rule for the netlist names the SDC as a
+# second target, so under a job server it starts Yosys twice on the same
+# files and the netlist can differ from run to run. Synthesis therefore runs
+# as one job.
 $(SLICE_RESULTS)/1_synth.odb: $(STAMPS)/slice_synth.sha
 	$(SLICE_ORFS) clean_synth
-	$(SLICE_ORFS) synth
+	$(SLICE_ORFS) -j 1 synth
 	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.v
 
 # Outline, macros, keep-outs, taps, grid and pins
@@ -229,7 +232,7 @@ top-final:        $(TOP_OUT)/final.odb
 # Synthesis, the slices by their views
 $(TOP_RESULTS)/1_synth.odb: $(STAMPS)/top_synth.sha
 	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+	$(TOP_ORFS) -j 1 synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
 # Outline, slice row, taps, grid and pins
