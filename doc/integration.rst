@@ -176,9 +176,9 @@ pass through no macro, because every slice port has its register beside
 the pin.
 
 The kit's extraction rules hold a single process corner. The three SPEF
-files of a level therefore carry the same parasitics. In the views of runs
-S9, E3 and T14 and of T14 merged with E3, as in the first views runs, the
-slow and fast files differed only in their header. Corner differences
+files of a level therefore carry the same parasitics. In the views of the
+release run R2 (S9, E3, T17 and T17 merged with E3), as in every views run
+before, the slow and fast files differed only in their header. Corner differences
 come from the cell libraries alone.
 
 4.4 Inputs

@@ -46,8 +46,22 @@ nets of the CORDIC (``rot_x`` bits 0, 1, 20 and 21) in another order than
 the stage-by-stage build, and placement followed from there. The same
 slice sources synthesized in two other folders (the CI test folder at
 ``959fce9`` and a probe folder at ``684b264``) matched the stage-by-stage
-netlist byte for byte, so the cause was not found. Every later stage of R1 therefore made a layout of its
-own. Placed cells, area and outline are the same as before.
+netlist byte for byte. Every later stage of R1 therefore made a layout of
+its own. Placed cells, area and outline are the same as before.
+
+The cause was found after R1, when a second clean run at ``e1499c3``
+wrote yet another order. Its synthesis log holds two Yosys runs that
+interleave. The platform's rule for ``1_2_yosys.v`` names
+``1_2_yosys.sdc`` as a second target of the same recipe, so a sub-make
+under the job server of ``make -j 3`` starts Yosys once for each target,
+on the same files. The two runs ended with different log hashes
+(``616cc08f15`` and ``83ed47be4c``), and the netlist is whichever was
+written last. Run alone, the synthesis ran Yosys once and gave the
+stage-by-stage netlist three times out of three, and ``make -j 3
+slice-synth`` with no other job running also did so, though with two
+runs. Commit ``f134b8a`` runs the platform's synthesis as one job at both
+levels and in the change order's copy. ``make -j 3 slice-synth`` then runs
+Yosys once and writes the stage-by-stage netlist.
 
 3 Verdicts
 ==========
@@ -110,7 +124,7 @@ flat timing            setup -15.5 ps at SS (func) on the same ``iq_valid`` path
                        modes
 port skew              both levels and corners pass; across the boundary worst      pass
                        38.4 ps at SS (slice 3), against 44.4
-IR split               VDD 0.455 + 1.705 = 2.160 %, VSS 0.656 + 1.568 = 2.224 %    pass
+IR split               VDD 0.455 + 1.705 = 2.160 %, VSS 0.656 + 1.568 = 2.224 %     pass
 utilization, SLVT      52.8 %, 0.0 % at both levels                                 pass
 scan shift             6 of 6 slice checks and 12 of 12 top checks                  pass
 four-state             3 of 3 and 4 of 4 control outputs known after reset          pass

@@ -49,6 +49,7 @@ S10   swe_slice   signoff run     +19.3        0            +10.7       0       
 E4    swe_slice   signoff run     +18.9        0            +10.7       0         0      54,979    7,275 um2
 T15   swe_top     signoff run     -5.0         -5.0         +9.4        0         0      26,869    3,826 um2
 T16   swe_top     signoff run     +23.4        0            +9.4        0         0      26,870    3,826 um2
+T17   swe_top     signoff run     +23.6        0            +10.0       0         0      26,865    3,825 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -96,7 +97,10 @@ continued at 684b264 after its hold stage stopped on a missing
 prerequisite). T15 merged with E4 failed the changed top's sign-off on
 the same path as T15. T16 is T15 again from the hold stage, with hold
 buffers on short setup paths made smaller instead of taken out (hold
-stage of 4d848a8, in a copy of R1's folder).
+stage of 4d848a8, in a copy of R1's folder). T17 is T14 again from the hold stage
+with that stage and the final stage of f134b8a, in the build area. The
+release run R2 (f134b8a) rebuilt S9, E3 and T17 byte for byte from a
+clean checkout.
 
 2 Records
 =========
@@ -141,6 +145,9 @@ stage of 4d848a8, in a copy of R1's folder).
 * ``r1_release.rst``: the first ``make signoff`` from a clean checkout,
   its stop on a missing prerequisite, the top's setup miss behind
   ``iq_valid`` and its cause in the hold stage, and T16.
+* ``r2_release.rst``: the second ``make signoff`` from a clean checkout,
+  synthesis started twice by the platform's rule, the change order's
+  routing killed for memory, and T17.
 
 3 Report excerpts
 =================
@@ -165,6 +172,8 @@ top's run on T13 merged with E2. ``swe_top_T14.txt`` and
 ``swe_top_eco_T14.txt`` from the changed top's run on T14 merged with E3.
 ``swe_slice_S10.txt``, ``swe_slice_eco_E4.txt`` and ``swe_top_T15.txt``
 come from the release run R1, and ``swe_top_T16.txt`` from T16's run.
+``swe_top_T17.txt`` and ``swe_top_eco_T17.txt`` come from the release run
+R2.
 
 4 Release runs
 ==============
@@ -193,3 +202,8 @@ Configuration      Verdict
 In the release run R1 it ran again on S10 and E4 and gave SIGNOFF PASS
 with 29 checks on each (``runs/r1_release.rst``, section 3). It was not
 run on T15, whose normal run failed, nor on T16.
+
+In the release run R2 it ran in the release folder on S9, T17, E3 and T17
+merged with E3, beside the make's own runs (``runs/r2_release.rst``,
+section 5). S9 and E3 gave SIGNOFF PASS with 29 checks, T17 with 30, and
+T17 merged with E3 with 30.

@@ -1,6 +1,6 @@
-==================================
+===================================
 S8 The taller slice for a 4:1 block
-==================================
+===================================
 
 Run S8 rebuilt the slice from synthesis on the taller outline of the
 specification, section 8.1: a die of 98.604 x 206.28 um (20,340 um2)

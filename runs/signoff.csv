@@ -5,44 +5,44 @@ swe_slice,core_area_um2,20233.5
 swe_slice,die_area_um2,20340
 swe_slice,excepted_endpoints,136
 swe_slice,exceptions,10
-swe_slice,hold_slack_ns,0.010715
+swe_slice,hold_slack_ns,0.010702
 swe_slice,max_delays_ns,0.888
 swe_slice,period_ns,0.888
-swe_slice,power_mw,55.8564
-swe_slice,setup_slack_ns,0.019314
+swe_slice,power_mw,55.8568
+swe_slice,setup_slack_ns,0.019332
 swe_slice,synth_cells,51114
 swe_slice,timed_endpoints,26288
-swe_slice,wire_length_um,255776
+swe_slice,wire_length_um,255748
 swe_slice_eco,bench_push_cycles,43139
 swe_slice_eco,cell_area_um2,7274.57
 swe_slice_eco,core_area_um2,20233.5
 swe_slice_eco,die_area_um2,20340
 swe_slice_eco,excepted_endpoints,136
 swe_slice_eco,exceptions,10
-swe_slice_eco,hold_slack_ns,0.010713
+swe_slice_eco,hold_slack_ns,0.0107
 swe_slice_eco,max_delays_ns,0.888
 swe_slice_eco,period_ns,0.888
-swe_slice_eco,power_mw,55.8645
-swe_slice_eco,setup_slack_ns,0.018884
+swe_slice_eco,power_mw,55.8652
+swe_slice_eco,setup_slack_ns,0.014144
 swe_slice_eco,synth_cells,50519
 swe_slice_eco,timed_endpoints,26288
-swe_slice_eco,wire_length_um,256575
+swe_slice_eco,wire_length_um,256550
 swe_top,bench_push_cycles,43139
-swe_top,cell_area_um2,3825.69
+swe_top,cell_area_um2,3825.49
 swe_top,core_area_um2,200200
 swe_top,die_area_um2,201172
 swe_top,excepted_endpoints,658
 swe_top,exceptions,22
-swe_top,hold_slack_ns,0.009432
+swe_top,hold_slack_ns,0.010015
 swe_top,max_delays_ns,12.888
 swe_top,period_ns,0.888
-swe_top,power_mw,459.919
-swe_top,setup_slack_ns,0.023377
+swe_top,power_mw,459.928
+swe_top,setup_slack_ns,0.023631
 swe_top,synth_cells,23816
 swe_top,timed_endpoints,21096
-swe_top,wire_length_um,210701
+swe_top,wire_length_um,210749
 swe_top_eco,bench_push_cycles,43139
-swe_top_eco,cell_area_um2,3825.47
+swe_top_eco,cell_area_um2,3825.49
 swe_top_eco,core_area_um2,200200
 swe_top_eco,die_area_um2,201172
 swe_top_eco,excepted_endpoints,658
@@ -51,7 +51,7 @@ swe_top_eco,hold_slack_ns,0.010015
 swe_top_eco,max_delays_ns,12.888
 swe_top_eco,period_ns,0.888
 swe_top_eco,power_mw,459.996
-swe_top_eco,setup_slack_ns,0.019614
+swe_top_eco,setup_slack_ns,0.023631
 swe_top_eco,synth_cells,23816
 swe_top_eco,timed_endpoints,21096
-swe_top_eco,wire_length_um,210748
+swe_top_eco,wire_length_um,210749

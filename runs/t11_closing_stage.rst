@@ -1,6 +1,6 @@
-==================================
+===================================
 T11 Closing stage on the routed top
-==================================
+===================================
 
 Run T11 takes the closing stage ``flow/close_eco.tcl`` (``make
 top-close``) on the fix stage's database of run T9, after run T10's

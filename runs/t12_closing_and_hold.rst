@@ -120,8 +120,8 @@ flat timing            setup +2.3 ps at SS (func), +305.7 ps (shift); hold +4.5 
 port skew, boundary    the delay collector's input registers beside slices 0, 3,    fail
                        4, 6 and 7 are 45.1 to 54.2 ps early at SS against the
                        slices' port registers (limit 44.4); FF passes
-IR split               VDD 0.455 + 1.699 = 2.155 %, VSS 0.656 + 1.569 = 2.225 %    pass
-SLVT share             0.0 % of the top's cells (LVT 35.2 %, RVT 64.8 %)           pass
+IR split               VDD 0.455 + 1.699 = 2.155 %, VSS 0.656 + 1.569 = 2.225 %     pass
+SLVT share             0.0 % of the top's cells (LVT 35.2 %, RVT 64.8 %)            pass
 scan shift             all 10 chains of the top (6,160 to 6,164 flops through the   pass
                        slices, 4,699 and 801) and both chain reports
 four-state             4 control outputs, 300 samples each                          pass

@@ -145,7 +145,7 @@ flat timing            setup -7.2 ps at SS (func; TNS -20.3 ps, 3 endpoints),   
 port skew, boundary    lane 6's copy registers into ``u_slice5/iq_nbr_data``        fail
                        65.0 ps early at SS and 52.0 ps at FF (limit 44.4); every
                        other slice within 43.4 ps at SS and 34.2 ps at FF
-IR split               VDD 0.455 + 1.701 = 2.156 %, VSS 0.656 + 1.569 = 2.225 %    pass
+IR split               VDD 0.455 + 1.701 = 2.156 %, VSS 0.656 + 1.569 = 2.225 %     pass
 SLVT share             0.0 % at both levels                                         pass
 utilization            52.8 % of the slice's free core area                         pass
 scan shift             5 chains of the slice, 10 of the top (6,160 to 6,164 flops   pass

@@ -161,7 +161,7 @@ port skew, boundary    worst 38.2 ps early at SS (slice 3's south group) and 29.
                        at SS (was 65.0)
 port skew, levels      slice 18.5 ps; top's port registers 773.7 to 824.8 ps at     pass
                        SS around a mean of 804.4 ps
-IR split               VDD 0.455 + 1.705 = 2.160 %, VSS 0.656 + 1.568 = 2.224 %    pass
+IR split               VDD 0.455 + 1.705 = 2.160 %, VSS 0.656 + 1.568 = 2.224 %     pass
 SLVT share             0.0 % at both levels                                         pass
 utilization            52.8 % of the slice's free core area                         pass
 scan shift             5 of 5 slice chains and 12 of 12 top chains                  pass

@@ -135,7 +135,7 @@ setup slack, func SS        +34.0 ps                    -52.0 ps (12 endpoints)
 hold slack, worst corner    -108.2 ps (ring inputs)     -11.3 ps (3 endpoints)
 clock slew (TT, limit 60)   66.6 ps                     pass
 pins over the slew limit    6                           15
-DRC markers (drawn windows) 2                           0
+DRC markers, drawn windows  2                           0
 placed cells                26,770                      31,101
 checks passed               25                          24
 ==========================  ==========================  ==========================
