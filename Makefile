@@ -10,7 +10,8 @@ SLICE_RES := $(FLOW_OUT)/swe_slice/results
 TOP_RES   := $(FLOW_OUT)/swe_top/results
 OPENROAD  := openroad -no_splash -exit
 
-.PHONY: all model cases check-cases bench coverage mutants check-floorplan check-floorplan-fault \
+.PHONY: all model cases check-cases bench coverage mutants long-ensembles long-ensembles-fault \
+        check-floorplan check-floorplan-fault \
         early-slice early-top ci ci-bench ci-flow signoff clean
 
 all: bench
@@ -42,6 +43,28 @@ coverage:
 mutants:
 	signoff run signoff/swe_top.toml --only mutants -j $(JOBS) --out build/signoff/top_mutants
 	signoff run signoff/swe_slice.toml --only mutants -j $(JOBS) --out build/signoff/slice_mutants
+
+# ============================================================================= long bench run
+
+# Bit 7 of the ENSEMBLES counters first rises after 128 correlations, about
+# 5.5 million core cycles. That is beyond the time budget of the sign-off
+# bench, so this run stands apart. The fault target holds bit 7 of every
+# slice's ring copy at 0 and must fail.
+LONG_BENCH := build/long_bench
+
+long-ensembles:
+	scripts/long_bench.sh rtl $(LONG_BENCH)/design 128
+
+long-ensembles-fault:
+	rm -rf $(LONG_BENCH)/fault_rtl
+	mkdir -p $(LONG_BENCH)
+	cp -r rtl $(LONG_BENCH)/fault_rtl
+	sed -i -f tests/cases/ensembles_bit7_fault.sed $(LONG_BENCH)/fault_rtl/slice/slice_ring_node.sv
+	! cmp -s rtl/slice/slice_ring_node.sv $(LONG_BENCH)/fault_rtl/slice/slice_ring_node.sv
+	if scripts/long_bench.sh $(LONG_BENCH)/fault_rtl $(LONG_BENCH)/fault 128; then \
+	  echo "the long run passed with bit 7 of ENSEMBLES held at 0"; exit 1; \
+	fi
+	grep -c 'returned 0000, expected 0080' $(LONG_BENCH)/fault/run.log
 
 # ============================================================================= flow
 
@@ -351,7 +374,7 @@ ir-split-fault:
 ci: model check-cases
 	$(MAKE) -j 2 ci-bench ci-flow
 
-ci-bench: bench coverage mutants
+ci-bench: bench coverage mutants long-ensembles long-ensembles-fault
 
 ci-flow:
 	$(MAKE) slice-ci

@@ -404,9 +404,10 @@ and the top, the writer queue and the clock gates are judged only through
 the results. The change order's invalid samples are not in these cases.
 Periods other than 0.888 ns were run by hand only. The minimum correlation
 time of 12,288 cycles holds for every LAG_MACS from 4 to 10. The
-``ensembles`` run takes ENSEMBLES to 8, and ``restart`` takes RESTARTS to 5,
-so bits 4 to 15 of ENSEMBLES and bits 3 to 15 of RESTARTS are read only as
-0. RESULTS reaches 4,800 and is read as 0 in bits 13 to 15. That
+``ensembles`` run takes ENSEMBLES to 8, the long run of section 8.2 takes
+it to 128, and ``restart`` takes RESTARTS to 5, so bits 4 to 6 and 8 to
+15 of ENSEMBLES and bits 3 to 15 of RESTARTS are read only as 0. RESULTS wraps
+once in the long run. That
 ``res_valid``, ``res_last`` and ``res_data`` come from registers cannot be
 seen in a zero-delay simulation and is left to the timing checks. So is
 the path from ``core_rst_n`` through the synchronizer's clear and the gate
@@ -472,9 +473,10 @@ items::
 
 The survivors are the same mutants as in the previous check. The slice's
 control mutants carry other numbers than before. Only number 6 of the top
-could be shown at the ports, and it needs more cycles than the budget
-allows. The others change no port value under any stimulus that the
-specification permits, for the reason given.
+could be shown at the ports. It needs more cycles than the budget allows
+and is caught by a run of its own outside sign-off (section 8.2). The
+others change no port value under any stimulus that the specification
+permits, for the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -488,11 +490,11 @@ specification permits, for the reason given.
      - 6
      - ``slice_ring_node`` in ``u_slice4``: ``status_ensembles[7]`` stuck
        at 0
-     - not caught within the budget. Bit 7 of ENSEMBLES first rises after
-       128 correlations since a core reset, at least 128 x 43,008 = 5.5
-       million core cycles. ``ensembles`` runs 346,000 cycles in 8.9 s of
-       CPU, so such a run would take about 140 s, against 40 s for all
-       runs together. Bits 0 to 3 of the same register are read as 8 by
+     - caught by ``make long-ensembles`` (section 8.2), which runs
+       outside sign-off. Bit 7 of ENSEMBLES first rises after 128
+       correlations since a core reset, at least 128 x 43,008 = 5.5
+       million core cycles, which no run within the 40 s budget of the
+       twelve reaches. Bits 0 to 3 of the same register are read as 8 by
        ``ensembles``.
    * - top
      - 25
@@ -612,6 +614,23 @@ The first copy ended with these lines::
    ERROR at 307091000 ps (core cycle 345823): ring packet 0208 returned 0000, expected 0008
    ERROR at 307123000 ps (core cycle 345859): ring packet 0408 returned 0000, expected 0008
    BENCH FAIL ensembles: 8 errors
+
+Bit 7 needs 128 correlations, so its check is a run of its own.
+``make long-ensembles`` builds the bench with Verilator
+(``scripts/long_bench.sh``, with ``models/icg_cell.sv`` for the clock gate
+cell, whose model the sign-off command otherwise builds from Liberty) and
+runs ``ensembles`` with ``+ensembles=128``. The eight sink patterns repeat
+sixteen times, and at the end ENSEMBLES must read 128 at the top and at
+every slice, and RESULTS 76,800 mod 2^16 = 11,264, which also takes the
+result counter through its wrap. ``make long-ensembles-fault`` makes a copy
+of the RTL with bit 7 of ``status_ensembles`` held at 0
+(``tests/cases/ensembles_bit7_fault.sed``) and must fail. Both run in
+``make ci``. On this host the build took about 20 s and each run 54 s of
+5.5 million core cycles. The fault run ended with these lines::
+
+   ERROR at 4904195000 ps (core cycle 5522742): ring packet 0208 returned 0000, expected 0080
+   ERROR at 4904227000 ps (core cycle 5522778): ring packet 0408 returned 0000, expected 0080
+   FAIL 128 ensembles on build/long_bench/fault_rtl, see build/long_bench/fault/run.log
 
 8.3 Earlier checks
 ------------------

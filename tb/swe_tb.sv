@@ -1391,30 +1391,33 @@ module swe_tb;
   // Eight ensembles back to back carry ENSEMBLES into bit 3. The first four
   // take results with res_ready toggled every cycle, so each result is
   // offered in a cycle in which res_ready is low. The last four drive it at
-  // random with different duty cycles.
+  // random with different duty cycles. +ensembles=N runs N ensembles with
+  // the same pattern repeated, and 128 carry the counters into bit 7.
   int          ensemble_cases [8] = '{CASE_WAVE, CASE_EDGE, CASE_RANDOM, CASE_STEPS,
                                       CASE_FAINT, CASE_RANDOM, CASE_WAVE, CASE_EDGE};
   int          ready_percents [8] = '{0, 0, 0, 0, 50, 15, 85, 30};
 
   task automatic test_ensembles();
+    int     rounds = 8;
     longint taken_low_before;
 
+    void'($value$plusargs("ensembles=%d", rounds));
     for (int c = 0; c < CASES; c++)
       load_case(c);
-    start_watchdog(420000);
+    start_watchdog(52500 * rounds);
     initial_reset();
 
-    foreach (ensemble_cases[e])
-      expect_ensemble(ensemble_cases[e]);
+    for (int e = 0; e < rounds; e++)
+      expect_ensemble(ensemble_cases[e % 8]);
     @(negedge core_clk);
     source_stop();
-    foreach (ensemble_cases[e])
-      src_queue.push_back(ensemble_cases[e]);
+    for (int e = 0; e < rounds; e++)
+      src_queue.push_back(ensemble_cases[e % 8]);
 
     // Sink mode of each ensemble, set while no result is due
-    foreach (ensemble_cases[e]) begin
-      snk_toggle    = (ready_percents[e] == 0);
-      snk_ready_pct = ready_percents[e];
+    for (int e = 0; e < rounds; e++) begin
+      snk_toggle    = (ready_percents[e % 8] == 0);
+      snk_ready_pct = ready_percents[e % 8];
       taken_low_before = taken_low;
       wait_results((e + 1) * RESULTS);
       $display("ensemble %0d: %0d results taken with res_ready low", e + 1, taken_low - taken_low_before);
@@ -1425,9 +1428,9 @@ module swe_tb;
     snk_toggle    = 1'b0;
     snk_ready_pct = 100;
 
-    if (start_cycles.size() != 8)
-      report_error($sformatf("%0d start beats taken, expected 8", start_cycles.size()));
-    check_status(8, 0, WORD_EXACT);
+    if (start_cycles.size() != rounds)
+      report_error($sformatf("%0d start beats taken, expected %0d", start_cycles.size(), rounds));
+    check_status(rounds, 0, WORD_EXACT);
   endtask
 
   // Core reset after an even number of writes, ring resets after odd and even

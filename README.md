@@ -72,7 +72,7 @@ estimates, since the SRAM models are typical-only.
 |---------------|-----------------------------------------------------------------|
 | `doc/`        | specification, interface description, design review, verification plan |
 | `rtl/`        | SystemVerilog of both levels (`common`, `slice`, `top`)          |
-| `models/`     | behavioural models of the two SRAM macros                        |
+| `models/`     | behavioural models of the two SRAM macros and the clock gate cell |
 | `model/`      | bit-exact reference model, vector generator and its self-checks |
 | `tb/`         | self-checking top-level testbench                               |
 | `tests/cases/`| generated vectors and the deliberate-fault inputs of own checks |
@@ -98,7 +98,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, regenerates the vectors and compares them
 with the committed ones, runs `signoff run --only lock,design,bench`,
-coverage and mutants on both levels, takes the slice through global
+coverage and mutants on both levels, runs the bench's `ensembles` test
+over 128 ensembles outside sign-off (`make long-ensembles`, and
+`long-ensembles-fault`, which must fail), takes the slice through global
 placement and scan stitching with the flow's own checks, writes the
 slice's views from that placement, synthesizes and floorplans the top,
 holds both to the floorplan and scan targets and the block to an outline
