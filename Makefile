@@ -311,13 +311,14 @@ SKEW_SLICE_ODB        ?= $(FLOW_OUT)/swe_slice/final.odb
 SKEW_TOP_ODB          ?= $(FLOW_OUT)/swe_top/final.odb
 SKEW_SLICE_PARASITICS ?= $(SLICE_SIGNOFF)/parasitics
 SKEW_TOP_PARASITICS   ?= $(TOP_SIGNOFF)/parasitics
+SKEW_SLICE_VIEWS      ?= $(SLICE_VIEWS)
 SKEW_CORNERS          ?= SS FF
 
 port-skew:
 	mkdir -p $(OWN_OUT)/port_skew
 	set -o pipefail; ( status=0; \
 	  for corner in $(SKEW_CORNERS); do \
-	    view=$(SLICE_VIEWS)/swe_slice_$$( [ $$corner = SS ] && echo slow || echo fast ).lib; \
+	    view=$(SKEW_SLICE_VIEWS)/swe_slice_$$( [ $$corner = SS ] && echo slow || echo fast ).lib; \
 	    rm -f $(OWN_OUT)/port_skew/swe_slice_$$corner.tsv; \
 	    LEVEL=swe_slice CORNER=$$corner ODB=$(SKEW_SLICE_ODB) OUT=$(OWN_OUT)/port_skew \
 	      PARASITICS=$(SKEW_SLICE_PARASITICS) ESTIMATE=$(ESTIMATE) \
@@ -366,6 +367,26 @@ ir-split-fault:
 	grep '^FAIL' $(OWN_OUT)/faults/ir_split.log $(OWN_OUT)/faults/ir_split_missing.log
 	grep "^FAIL the top's power" $(OWN_OUT)/faults/ir_split_power.log
 
+# ============================================================================= own checks of the changed revision
+
+# The same checks on the changed slice and the top merged with it, each into
+# a folder of its own. They read the changed revision's sign-off folders and
+# build nothing, so they can also follow a make signoff in the same folder.
+ECO_OWN_CHECKS := scan-shift four-state utilization vt-share flat-timing port-skew ir-split
+ECO_SIGNOFF    := $(ECO_TREE)/build/signoff
+ECO_OWN_VARS    = OWN_OUT=build/owncheck_eco SIMCHECK=build/simcheck_eco \
+                  SLICE_ODB=$(ECO_FLOW)/final.odb TOP_ODB=$(ECO_TOP)/final.odb \
+                  UTILIZATION_ODB=$(ECO_FLOW)/final.odb \
+                  VT_SLICE_ODB=$(ECO_FLOW)/final.odb VT_TOP_ODB=$(ECO_TOP)/final.odb \
+                  SKEW_SLICE_ODB=$(ECO_FLOW)/final.odb SKEW_TOP_ODB=$(ECO_TOP)/final.odb \
+                  SKEW_SLICE_VIEWS=$(ECO_VIEWS) \
+                  SLICE_SIGNOFF=$(ECO_SIGNOFF)/swe_slice_eco TOP_SIGNOFF=$(ECO_SIGNOFF)/swe_top_eco
+
+.PHONY: $(addprefix eco-,$(ECO_OWN_CHECKS))
+
+$(addprefix eco-,$(ECO_OWN_CHECKS)): eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_OWN_VARS)
+
 # ============================================================================= continuous integration
 
 # Bench, coverage and mutants run beside the flow, which takes the slice
@@ -390,9 +411,9 @@ ci-flow:
 # sign-off command at both levels and the project's own checks, then the
 # changed revision: the patched copy and its synthesis (the equivalence,
 # size and netlist simulation checks read that netlist), the change order
-# on the routed slice, its cell count check, the top merged with it, and
-# the sign-off command on both. With make -j 3 the slice's sign-off and the
-# change order run beside the top's flow.
+# on the routed slice, its cell count check, the top merged with it, the
+# sign-off command on both and the same own checks on both. With make -j 3
+# the slice's sign-off and the change order run beside the top's flow.
 #
 # A build step that fails stops only the steps that need it. A check keeps
 # its exit status in build/steps and lets the others run, and the target
@@ -403,7 +424,8 @@ SIGNOFF_RECORD ?=
 SIGNOFF_JOBS   ?= 4
 STEPS          := build/steps
 SIGNOFF_STEPS  := swe_slice swe_top scan-shift four-state utilization vt-share flat-timing port-skew \
-                  ir-split eco-cells eco-signoff-slice eco-signoff-top
+                  ir-split long-ensembles eco-cells eco-signoff-slice eco-signoff-top \
+                  $(addprefix eco-,$(ECO_OWN_CHECKS))
 
 # $(call check_step,NAME,COMMAND)
 define check_step
@@ -457,12 +479,21 @@ step-scan-shift step-four-state step-utilization step-vt-share: step-%: signoff-
 step-flat-timing step-port-skew step-ir-split: step-%: step-swe_slice step-swe_top
 	$(call check_step,$*,$(MAKE) --no-print-directory $*)
 
+step-long-ensembles:
+	$(call check_step,long-ensembles,$(MAKE) --no-print-directory long-ensembles)
+
 step-eco-cells step-eco-signoff-slice: step-%: signoff-flow-eco
 	$(call check_step,$*,$(MAKE) --no-print-directory $* ECO_JOBS=$(SIGNOFF_JOBS) ECO_RECORD=$(SIGNOFF_RECORD))
 
 step-eco-signoff-top: signoff-flow-eco-top step-eco-signoff-slice
 	$(call check_step,eco-signoff-top,$(MAKE) --no-print-directory eco-signoff-top ECO_JOBS=$(SIGNOFF_JOBS) \
 	  ECO_RECORD=$(SIGNOFF_RECORD))
+
+step-eco-scan-shift step-eco-four-state step-eco-utilization step-eco-vt-share: step-%: signoff-flow-eco-top
+	$(call check_step,$*,$(MAKE) --no-print-directory $*)
+
+step-eco-flat-timing step-eco-port-skew step-eco-ir-split: step-%: step-eco-signoff-slice step-eco-signoff-top
+	$(call check_step,$*,$(MAKE) --no-print-directory $*)
 
 clean:
 	rm -rf build/signoff build/cases build/faults
