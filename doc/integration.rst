@@ -177,7 +177,7 @@ the pin.
 
 The kit's extraction rules hold a single process corner. The three SPEF
 files of a level therefore carry the same parasitics. In the views of the
-release run R2 (S9, E3, T17 and T17 merged with E3), as in every views run
+release run R3 (S9, E3, T17 and T17 merged with E3), as in every views run
 before, the slow and fast files differed only in their header. Corner differences
 come from the cell libraries alone.
 

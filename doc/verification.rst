@@ -625,7 +625,7 @@ every slice, and RESULTS 76,800 mod 2^16 = 11,264, which also takes the
 result counter through its wrap. ``make long-ensembles-fault`` makes a copy
 of the RTL with bit 7 of ``status_ensembles`` held at 0
 (``tests/cases/ensembles_bit7_fault.sed``) and must fail. Both run in
-``make ci``. On this host the build took about 20 s and each run 54 s of
+``make ci``, and the first also in ``make signoff``. On this host the build took about 20 s and each run 54 s of
 5.5 million core cycles. The fault run ended with these lines::
 
    ERROR at 4904195000 ps (core cycle 5522742): ring packet 0208 returned 0000, expected 0080

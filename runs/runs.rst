@@ -100,7 +100,8 @@ buffers on short setup paths made smaller instead of taken out (hold
 stage of 4d848a8, in a copy of R1's folder). T17 is T14 again from the hold stage
 with that stage and the final stage of f134b8a, in the build area. The
 release run R2 (f134b8a) rebuilt S9, E3 and T17 byte for byte from a
-clean checkout.
+clean checkout, and the release run R3 (f17b1e1) did so again in one run
+of both revisions, with the own checks on each.
 
 2 Records
 =========
@@ -148,6 +149,8 @@ clean checkout.
 * ``r2_release.rst``: the second ``make signoff`` from a clean checkout,
   synthesis started twice by the platform's rule, the change order's
   routing killed for memory, and T17.
+* ``r3_release.rst``: the third ``make signoff`` from a clean checkout,
+  both revisions in one run with the own checks on each, release 1.0.
 
 3 Report excerpts
 =================
@@ -207,3 +210,7 @@ In the release run R2 it ran in the release folder on S9, T17, E3 and T17
 merged with E3, beside the make's own runs (``runs/r2_release.rst``,
 section 5). S9 and E3 gave SIGNOFF PASS with 29 checks, T17 with 30, and
 T17 merged with E3 with 30.
+
+In the release run R3 it ran again on the same four databases, rebuilt in
+R3's folder (``runs/r3_release.rst``, section 2). S9 and E3 gave SIGNOFF
+PASS with 29 checks, T17 with 30, and T17 merged with E3 with 30.

@@ -9,62 +9,57 @@ sit in one row under the block top `swe_top`.
 
 ![swe_top: eight slices with their five SRAM macros each, the channels, the west region and the two strips](runs/pictures/swe_top_layout.png)
 
-The base revision is signed off. The release run R2, one `make -j 3
-signoff` of commit `f134b8a` from a clean checkout
-([runs/r2_release.rst](runs/r2_release.rst)), gave SIGNOFF PASS for the
-slice (run S9, 28 checks, and 29 with `--release`) and the top (run T17,
-29 checks, and 30 with `--release`), and every one of the project's own
-checks passed: scan shift, four-state, flat timing (setup +19.3 ps at SS,
-hold +3.7 ps at FF), utilization, SLVT share, port skew (38.2 ps against
-44.4 across the boundary) and IR split (2.16 % and 2.22 % a rail). The
-slice is 98.604 x 206.28 um and the block 899.856 x 223.56 um (4.03 to
-1). The GDS files and netlists that R2 wrote are the same, byte for byte,
-as those built stage by stage in the build area.
+Release 1.0 is commit `f17b1e1`. Its release run R3, one `make -j 3
+signoff` of that commit from a clean checkout
+([runs/r3_release.rst](runs/r3_release.rst)), built both revisions and
+gave SIGNOFF PASS at every level: the slice (run S9, 28 checks), the top
+(run T17, 29 checks), the changed slice (run E3, 28 checks) and the top
+merged with it (29 checks, frozen 18 of 18). Every one of the project's
+own checks passed on both revisions: scan shift, four-state, flat timing,
+utilization, SLVT share, port skew and IR split, with the change order's
+cell count and the 128-ensemble bench run. `signoff run --release` gave
+SIGNOFF PASS on all four configurations. The slice is 98.604 x 206.28 um
+and the block 899.856 x 223.56 um (4.03 to 1). The GDS files and netlists
+that R3 wrote are the same, byte for byte, as those of R2 and of the
+stage-by-stage build.
 
-The changed revision passes too. The change order is applied as an ECO on
-the routed slice with every clock wire kept as routed (run E3, 75 cells
-added, `make eco-cells` passes). The changed slice gave SIGNOFF PASS (28
-checks, and 29 with `--release`), and the top merged with it
-(T17 with E3) SIGNOFF PASS (29 checks, frozen 18 of 18, and 30 with
-`--release`).
-Its part of R2 was not one uninterrupted run, however. The kernel killed
-the change order's routing for lack of memory while other runs shared the
-machine, and the change order and its checks were then completed in the
-same folder by `make` with the same rules. Release 1.0 is therefore not
-declared: it waits for one uninterrupted `make -j 3 signoff` of both
-revisions. `signoff/pending` is empty. What stays open is listed below.
+The changed revision carries the customer's change order for low-signal
+pixels, applied as an ECO on the routed slice: 75 cells added, none moved
+or removed, and every clock wire kept as routed. `signoff/pending` is
+empty. What stays open is listed at the end.
 
 ## Targets and measured results
 
-All figures come from the release run R2 at commit `f134b8a`, from the
+All figures come from the release run R3 at commit `f17b1e1`, from the
 sign-off command's own extraction and timing, recorded in
 `runs/signoff.csv`: the slice from run S9, the top from run T17 (S9's
-views) and the changed slice from run E3. Own checks marked R2 ran on R2's
-sign-off outputs. Figures that touch the SRAMs or the slices' views are
-estimates, since the SRAM models are typical-only.
+views), the changed slice from run E3 and the changed top from T17 with
+E3's views. Figures marked "own" come from the project's checks in R3 on
+its sign-off outputs. Figures that touch the SRAMs or the slices' views
+are estimates, since the SRAM models are typical-only.
 [runs/runs.rst](runs/runs.rst) lists every run.
 
-| Target (specification's limit)              | Measured                                   | State |
-|---------------------------------------------|--------------------------------------------|-------|
-| core_clk 888 ps, setup at SS                | slice +19.3 ps (S9); top +23.6 ps (T17); flat, top with S9's netlists, +19.3 ps inside `u_slice2` (own check, R2) | met |
-| hold at FF (and TT, SS)                     | slice +10.7 ps at FF (+20.0 TT, +31.5 SS), S9; top +10.0 ps at FF (+16.4 TT, +21.9 SS), T17; flat +3.7 ps at FF, worst a crossing from `u_slice4` (own check, R2) | met |
-| port registers within 44.4 ps of the mean   | slice 18.5 ps (S9); top 33.8 ps at SS, IQ lane 6 (T17); across the slice boundary at most 38.2 ps at SS (own check, R2) | met |
-| slew within Liberty's limits                | slice met (S9); top met, worst 268.1 ps against 320 (T17) | met |
-| clock slew 60 ps at TT                      | slice 50.0 ps (S9); top 38.4 ps (T17) | met |
-| push every 43,500 cycles or fewer           | 43,139 cycles (bench workload)             | met |
-| slice size 26,000 cells (limit 52,000)      | 54,904 placed cells, 51,114 synthesized (48,640 logic), LAG_MACS = 8 (S9) | within the synthesis limit, twice the estimate |
-| top's own size 15,000 cells (limit 30,000)  | 23,816 synthesized cells, 26,865 placed (T17) | synthesized within the limit |
-| slice utilization 52 %                      | 52.8 % (own check, S9); 7,266.7 um2 of cells | met within 5 points |
-| slice die area at most 20,400 um2           | 20,340 um2 (S9) | met |
-| block die area at most 202,000 um2          | 201,172 um2 (T17) | met |
-| outline about 4 to 1 (3.6 to 4.4)           | 899.856 x 223.56 um, 4.03 to 1 (floorplan check, T9) | met |
-| channels of 10 um at most                   | 9.396 um, kept free of signal wires        | met |
-| SLVT at most 25 % of cells                  | 0 % at both levels (own check, R2) | met |
-| routing M2 to M6 (slice), M2 to M7 (top)    | 0 router markers, DRC and LVS clean at both levels (S9, T17) | met |
-| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.46 % (VDD) and 0.66 % (VSS), top 1.70 % and 1.57 %, together 2.16 % and 2.22 % at 459.9 mW with the slices (own check, R2) | met |
-| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75 (S9); top chains of 6,160 to 6,164 flops through the slices, 4,699 and 801, each shifted on T17's netlists with S9's (own check `make scan-shift`, 6 of 6 and 12 of 12 passed, R2) | met |
-| bench, gate-level bench, coverage, mutants  | every run passes on RTL and both netlists at both levels (S9, T17); lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | met |
-| change order: at most 300 cells a slice     | 75 cells added, none moved or removed, all 392 clock nets as routed (own check, E3 in R2) | met |
+| Target (specification's limit)              | Base revision                              | Changed revision                           | State |
+|---------------------------------------------|--------------------------------------------|--------------------------------------------|-------|
+| core_clk 888 ps, setup at SS                | slice +19.3 ps; top +23.6 ps; flat +19.3 ps inside `u_slice2` (own) | slice +14.1 ps; top +23.6 ps; flat +14.1 ps inside the changed slices (own) | met |
+| hold at FF (and TT, SS)                     | slice +10.7 ps at FF (+20.0 TT, +31.5 SS); top +10.0 ps at FF (+16.4 TT, +21.9 SS); flat +3.7 ps at FF, a crossing from `u_slice4` (own) | slice +10.7 ps at FF (+20.4 TT, +31.9 SS); top +10.0 ps at FF; flat +4.2 ps at FF, the same crossing (own) | met |
+| port registers within 44.4 ps of the mean   | slice 18.5 ps; top 33.8 ps at SS, IQ lane 6; across the slice boundary at most 38.2 ps at SS (own) | slice 19.0 ps; top 33.8 ps; across the slice boundary at most 38.3 ps at SS (own) | met |
+| slew within Liberty's limits                | slice met; top met, worst 268.1 ps against 320 | slice met, worst 266.3 ps; top met | met |
+| clock slew 60 ps at TT                      | slice 50.0 ps; top 38.4 ps | slice 50.0 ps; top 38.4 ps | met |
+| push every 43,500 cycles or fewer           | 43,139 cycles (bench workload) | 43,139 cycles | met |
+| slice size 26,000 cells (limit 52,000)      | 54,904 placed cells, 51,114 synthesized (48,640 logic), LAG_MACS = 8 | 54,979 placed cells | within the synthesis limit, twice the estimate |
+| top's own size 15,000 cells (limit 30,000)  | 23,816 synthesized cells, 26,865 placed | the same cells (frozen) | synthesized within the limit |
+| slice utilization 52 %                      | 52.8 % (own); 7,266.7 um2 of cells | 52.8 % (own); 7,274.6 um2 | met within 5 points |
+| slice die area at most 20,400 um2           | 20,340 um2 | 20,340 um2 | met |
+| block die area at most 202,000 um2          | 201,172 um2 | 201,172 um2 | met |
+| outline about 4 to 1 (3.6 to 4.4)           | 899.856 x 223.56 um, 4.03 to 1 (floorplan check, T9) | the same outline | met |
+| channels of 10 um at most                   | 9.396 um, kept free of signal wires | the same | met |
+| SLVT at most 25 % of cells                  | 0 % at both levels (own) | 0 % at both levels (own) | met |
+| routing M2 to M6 (slice), M2 to M7 (top)    | 0 router markers, DRC and LVS clean at both levels | the same | met |
+| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.46 % (VDD) and 0.66 % (VSS), top 1.70 % and 1.57 %, together 2.16 % and 2.22 % at 459.9 mW with the slices (own) | together 2.16 % and 2.22 % at 460.0 mW (own) | met |
+| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75; top chains of 6,160 to 6,164 flops through the slices, 4,699 and 801 (own `make scan-shift`, 6 of 6 and 12 of 12 passed) | the same chains, 6 of 6 and 12 of 12 passed (own) | met |
+| bench, gate-level bench, coverage, mutants  | every run passes on RTL and both netlists at both levels; lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | every run of the changed bench passes on the changed RTL and netlists; coverage and mutants as the base | met |
+| change order: at most 300 cells a slice     | | 75 cells added, none moved or removed, all 392 clock nets as routed (own `make eco-cells`) | met |
 
 ## Layout of the repository
 
@@ -110,27 +105,31 @@ levels. On a fresh clone of commit `4d848a8` it passed in 12 minutes,
 run at the lowest priority on this 15-core machine beside a sign-off run
 (25 minutes on `959fce9` beside three). On a fresh clone of `f134b8a`,
 whose synthesis runs as one job, it passed in 11 minutes beside two
-sign-off runs. Later commits change only documents and records.
+sign-off runs. On a fresh clone of `f17b1e1`, with the 128-ensemble runs,
+it passed in 27 minutes at the lowest priority beside the release run R3.
+Later commits change only documents and records.
 
 `make -j 3 signoff` rebuilds both levels to GDS, writes the slice's views
 one corner a session, runs `signoff run` on both levels and the project's
 own checks: `scan-shift`, `four-state`, `flat-timing`, `utilization`,
 `vt-share`, `port-skew` and `ir-split`, each with a `-fault` target that
-shows it failing on a bad input. It then builds the changed revision: the
-patched copy (`make eco-tree`), the change order on the routed slice, its
-views and cell count check, the top merged with it (`make eco-top`), and
-the sign-off command on both (`make eco-signoff-slice eco-signoff-top`).
-The target is a graph of build steps and checks: with three jobs the
-slice's sign-off and the change order run beside the top's flow, a failed
-check does not stop the others, and each check's exit status is kept in
-`build/steps` and listed at the end. Only one `make` may run in a build
-folder at a time, since two would rebuild the same stages side by side.
-In the release run R2 from a clean checkout, the slice took 36 minutes to
-GDS and views, the top's flow 1 hour 55 minutes and the base revision's
-checks 1 hour 42 minutes after it (`runs/r2_release.rst`). With three
-jobs the top's detailed routing (16.4 GB) and the change order's routing
-(16.9 GB) run at the same time, so the target needs about 40 GB of memory
-and should run alone on a machine of this size (47 GB, no swap).
+shows it failing on a bad input, and the 128-ensemble bench run. It then
+builds the changed revision: the patched copy (`make eco-tree`), the
+change order on the routed slice, its views and cell count check, the top
+merged with it (`make eco-top`), the sign-off command on both (`make
+eco-signoff-slice eco-signoff-top`) and the same own checks on both
+(`make eco-scan-shift`, `eco-flat-timing` and so on, each into folders of
+its own). The target is a graph of build steps and checks: with three
+jobs the slice's sign-off and the change order run beside the top's flow,
+a failed check does not stop the others, and each check's exit status is
+kept in `build/steps` and listed at the end. Only one `make` may run in a
+build folder at a time, since two would rebuild the same stages side by
+side. In the release run R3 from a clean checkout, the slice took 37
+minutes to GDS and views, the top's flow 1 hour 58 minutes, and the whole
+target 4 hours 28 minutes (`runs/r3_release.rst`). With three jobs the top's
+detailed routing and the change order's routing run at the same time, and
+R3 used up to 36 GB then, so the target should run alone on a machine of
+this size (47 GB, no swap).
 
 Stage targets: `make slice-cts`, `slice-route`, `slice-eco`, `slice-final`,
 `slice-abstract`, `top-cts`, `top-grt`, `top-route`, `top-eco` (one round
@@ -155,43 +154,37 @@ Closed: specification, interface description and integration notes,
 review table (DR1 to DR12, R1 to R5, and O1 to O5 for the taller
 outline), reference model and vectors, RTL of every unit at full size
 (frozen as of commit `477eb83`, later changes each with a reason from a
-report), testbench of twelve runs, coverage in CI, SDC of both modes at
-both levels, scan stitching, clock trees and routing at both levels, the
-block outline of 4.03 to 1, slice sign-off (SIGNOFF PASS, runs S8 and S9,
-also with `--release`), top sign-off (SIGNOFF PASS, runs T12 to T14, T16
-and T17, also with `--release` on T14 and T17), the base revision's
-sign-off in one `make -j 3 signoff` from a clean checkout (release run R2,
-commit `f134b8a`: SIGNOFF PASS at both levels and every own check
-passing, its GDS files and netlists the same byte for byte as the
-stage-by-stage build), synthesis as one job so that its netlist repeats, incremental routing that fails on any marker left
+report), testbench of twelve runs and the 128-ensemble run beside them,
+coverage in CI, SDC of both modes at both levels, scan stitching, clock
+trees and routing at both levels, the block outline of 4.03 to 1, slice
+sign-off (SIGNOFF PASS, runs S8 and S9, also with `--release`), top
+sign-off (SIGNOFF PASS, runs T12 to T14, T16 and T17, also with
+`--release` on T14 and T17), synthesis as one job so that its netlist
+repeats, incremental routing that fails on any marker left
 (`flow/route_procs.tcl`), the closing and hold stages on the routed top,
 the hold stage's slice pin balance, boundary clock trim and hold buffer
 recovery (T14), hold buffers on short setup paths made smaller (T16,
-T17), flat timing and the boundary port skew (R2),
-scan shift, four-state, IR split, utilization and SLVT share, the change
-order's RTL, model and bench as a patch (`make eco`) and its ECO on the
-routed slice with every clock wire kept as routed (`make eco-slice`, run
-E3) with its own sign-off configurations (the changed slice SIGNOFF PASS,
-E3) and cell count check (`make eco-cells`, 75 cells, passes), the top
-merged with the changed slice (`make eco-top`) with SIGNOFF PASS (T14
-with E3, and T17 with E3 in R2, also with `--release`), the hand-off views of both levels and both
-revisions (`make views`, `make views VIEWS_REVISION=eco`, written in R2's folder
-from its databases on 2026-12-26), and `make signoff` as a graph of build
-steps and checks for `make -j 3`.
+T17), flat timing, boundary port skew, scan shift, four-state, IR split,
+utilization and SLVT share on both revisions, the change order's RTL,
+model and bench as a patch (`make eco`) and its ECO on the routed slice
+with every clock wire kept as routed (`make eco-slice`, run E3) with its
+own sign-off configurations and cell count check (`make eco-cells`, 75
+cells), the top merged with the changed slice (`make eco-top`), the
+hand-off views of both levels and both revisions (`make views`, `make
+views VIEWS_REVISION=eco`, written in R3's folder from its databases), `make signoff` as a graph of build steps and
+checks for `make -j 3`, and release 1.0: both revisions signed off at
+both levels in one `make -j 3 signoff` from a clean checkout (release run
+R3, commit `f17b1e1`), with `--release` passing on all four
+configurations.
 
 Open:
 
-- Release 1.0: one uninterrupted `make -j 3 signoff` of both revisions
-  from a clean checkout. In R2 the base revision went through in one run,
-  but the change order's routing was killed for lack of memory while
-  other runs shared the machine, and its chain and checks were completed
-  by `make` in the same folder (`runs/r2_release.rst`, section 3).
 - The slice's view step publishes a port register mean that counts
   registers deeper than the ports and lies 25 ps before the port skew
   check's figure at SS (`runs/t13_north_trim.rst`, section 2). The tree
   and the timing ECO stage aim at it, and the hold stage corrects the
   groups against the check's figure afterwards (T14). Margins left in
-  R2: boundary port skew 38.2 ps against 44.4 (slice 3), flat hold +3.7
+  R3: boundary port skew 38.2 ps against 44.4 (slice 3), flat hold +3.7
   ps at FF.
 - Top input budget behind `iq_valid` and `iq_first`: the reference
   register of the input delay is clocked with the late derate and the
@@ -204,4 +197,10 @@ Open:
   where it can (T17: two HB4 made HB1, +23.6 ps at the top, worst
   elsewhere). A port register on `iq_valid` would remove the
   conflict but changes the interface timing, and has not been made.
-- Mutant survivors, listed in `doc/verification.rst`.
+- Mutant survivors of the sign-off draw, listed with their reasons in
+  `doc/verification.rst`, section 8. The top's number 6 (bit 7 of a
+  slice's ENSEMBLES) is caught by `make long-ensembles`, which runs
+  outside the command's bench.
+- Memory margin: `make -j 3 signoff` alone peaked at 36.2 GB in R3, and
+  at 43.1 GB for a minute with a `--release` run beside it, on a machine
+  of 47 GB with no swap (`runs/r3_release.rst`, section 1).
