@@ -10,7 +10,7 @@ SLICE_RES := $(FLOW_OUT)/swe_slice/results
 TOP_RES   := $(FLOW_OUT)/swe_top/results
 OPENROAD  := openroad -no_splash -exit
 
-.PHONY: all model cases check-cases bench coverage mutants long-ensembles long-ensembles-fault \
+.PHONY: all model cases check-cases check-cases-fault bench coverage mutants long-ensembles long-ensembles-fault \
         check-floorplan check-floorplan-fault \
         early-slice early-top ci ci-bench ci-flow signoff clean
 
@@ -24,11 +24,37 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py --outdir tests/cases
 
+# The vectors written by the model must equal the committed ones, file for
+# file, with none missing on either side.
+CASES_REF ?= tests/cases
+
 check-cases:
 	rm -rf build/cases
 	mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --outdir build/cases
-	for file in build/cases/*.hex; do cmp "$$file" "tests/cases/$$(basename $$file)"; done
+	diff <(cd build/cases && ls *.hex) <(cd $(CASES_REF) && ls *.hex)
+	status=0; \
+	for file in build/cases/*.hex; do cmp "$$file" "$(CASES_REF)/$${file##*/}" || status=1; done; \
+	exit $$status
+
+# One character changed in line 5 of random.res.hex, then one file removed,
+# and each copy must fail the comparison
+CASES_FAULT := build/cases_fault
+
+check-cases-fault: check-cases
+	rm -rf $(CASES_FAULT)
+	mkdir -p $(CASES_FAULT)
+	cp -r tests/cases $(CASES_FAULT)/changed
+	sed -i '5{h;s/^\(.\).*/\1/;y/0123456789abcdef/123456789abcdef0/;G;s/\n.//}' $(CASES_FAULT)/changed/random.res.hex
+	! cmp -s tests/cases/random.res.hex $(CASES_FAULT)/changed/random.res.hex
+	if $(MAKE) --no-print-directory check-cases CASES_REF=$(CASES_FAULT)/changed; then \
+	  echo "check-cases passed a changed vector"; exit 1; \
+	fi
+	cp -r tests/cases $(CASES_FAULT)/missing
+	rm $(CASES_FAULT)/missing/edge.dly.hex
+	if $(MAKE) --no-print-directory check-cases CASES_REF=$(CASES_FAULT)/missing; then \
+	  echo "check-cases passed a missing vector"; exit 1; \
+	fi
 
 # ============================================================================= bench through sign-off
 
@@ -392,7 +418,7 @@ $(addprefix eco-,$(ECO_OWN_CHECKS)): eco-%:
 # Bench, coverage and mutants run beside the flow, which takes the slice
 # through global placement and the top through synthesis on views of that
 # placement.
-ci: model check-cases
+ci: model check-cases check-cases-fault
 	$(MAKE) -j 2 ci-bench ci-flow
 
 ci-bench: bench coverage mutants long-ensembles long-ensembles-fault

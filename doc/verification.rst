@@ -56,7 +56,11 @@ DPI and overrides no parameters.
 The vectors are the files ``NAME.iq.hex`` and ``NAME.res.hex`` in
 ``tests/cases/``, made by the model's generator. The first holds 24,576
 beats and the second the 600 results at the reset values of the scale
-registers. The table lists the cases.
+registers. The table lists the cases. ``make check-cases`` writes the
+vectors again from the model and fails on any file that differs from the
+committed one or is missing on either side. ``make check-cases-fault``
+changes one character of a committed vector, and then removes one, and
+must see the comparison fail each time. Both run in ``make ci``.
 
 ==========  ==============================================================================
 Case        Content by bins
