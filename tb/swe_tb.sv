@@ -592,11 +592,8 @@ module swe_tb;
     if (core_reset_seen && res_valid)
       valid_edges++;
 
-    if (core_reset_seen && core_rst_n && res_valid) begin
+    if (core_reset_seen && core_rst_n && res_valid && res_ready)
       take_result(res_data, res_last);
-      if (!res_ready)
-        taken_low++;
-    end
 
     // Queue burst, one result at each of the three edges after the first
     // permission that ends a long hold

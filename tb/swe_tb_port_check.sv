@@ -28,6 +28,7 @@ module swe_tb_port_check (
   localparam int BEATS_FRAME     = 384;
   localparam int BEATS_J0        = 96;
   localparam int CORE_FIRST_EDGE = 8;
+  localparam int CORE_OPEN_EDGES = 2;
   localparam int CORR_MIN_CYCLES = 12288;
   localparam int PRINT_LIMIT     = 20;
 
@@ -47,7 +48,11 @@ module swe_tb_port_check (
   int           beat_count     = 0;
   bit           low_next       = 1'b0;
   int           corr_cycles    = 0;
+  int           reset_edge     = 0;
+  logic         valid_before   = 1'b0;
   logic         ready_before   = 1'b0;
+  logic         last_before;
+  logic [39:0]  data_before;
   bit           ring_armed     = 1'b0;
   int           core_errors    = 0;
   int           ring_errors    = 0;
@@ -72,10 +77,13 @@ module swe_tb_port_check (
     taken = iq_valid && iq_ready;
 
     if (!core_rst_n) begin
-      if (state != UNARMED && iq_ready)
-        complain("iq_ready high while core_rst_n is low");
-      if (state != UNARMED && res_valid)
-        complain("res_valid high while core_rst_n is low");
+      if (state != IN_RESET)
+        reset_edge = 0;
+      reset_edge++;
+      if (state != UNARMED && reset_edge > CORE_OPEN_EDGES && iq_ready)
+        complain($sformatf("iq_ready high at edge %0d of core_rst_n low", reset_edge));
+      if (state != UNARMED && reset_edge > CORE_OPEN_EDGES && res_valid)
+        complain($sformatf("res_valid high at edge %0d of core_rst_n low", reset_edge));
       state        = IN_RESET;
       release_edge = 0;
     end else if (state != UNARMED) begin
@@ -86,9 +94,11 @@ module swe_tb_port_check (
       if (res_valid && $isunknown({res_last, res_data}))
         complain("res_last or res_data unknown while res_valid");
 
-      // Result offered only after a cycle of res_ready
-      if (res_valid && !ready_before)
-        complain("res_valid high although res_ready was low in the previous cycle");
+      // An offered result is held until it is taken
+      if (valid_before && !ready_before && !res_valid)
+        complain("res_valid fell before its result was taken");
+      if (valid_before && !ready_before && res_valid && {res_last, res_data} !== {last_before, data_before})
+        complain("result changed before it was taken");
 
       // Release count, edge 1 being the first edge that finds the pin high
       if (state == IN_RESET) begin
@@ -156,7 +166,10 @@ module swe_tb_port_check (
       endcase
     end
 
+    valid_before = res_valid && core_rst_n;
     ready_before = res_ready;
+    last_before  = res_last;
+    data_before  = res_data;
   end
 
   // ===========================================================================

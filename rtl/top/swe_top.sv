@@ -31,11 +31,12 @@ module swe_top
   // Resets
   // ===========================================================================
 
-  logic              core_rst_n_sync;
+  logic [SLICES-1:0] core_rst_n_early;
   logic [SLICES-1:0] core_rst_n_slice;
   logic [SLICES-1:0] core_rst_n_column;
+  logic              core_rst_n_west_early;
   logic              core_rst_n_west;
-  logic              ring_rst_n_sync;
+  logic              ring_rst_n_early;
   logic              ring_rst_n_slice;
   logic              ring_rst_n_top;
 
@@ -45,13 +46,14 @@ module swe_top
     .core_rst_n        (core_rst_n),
     .ring_rst_n        (ring_rst_n),
     .scan_mode         (scan_mode),
-    .core_rst_n_sync   (core_rst_n_sync),
-    .core_rst_n_slice  (core_rst_n_slice),
-    .core_rst_n_column (core_rst_n_column),
-    .core_rst_n_west   (core_rst_n_west),
-    .ring_rst_n_sync   (ring_rst_n_sync),
-    .ring_rst_n_slice  (ring_rst_n_slice),
-    .ring_rst_n_top    (ring_rst_n_top)
+    .core_rst_n_early      (core_rst_n_early),
+    .core_rst_n_slice      (core_rst_n_slice),
+    .core_rst_n_column     (core_rst_n_column),
+    .core_rst_n_west_early (core_rst_n_west_early),
+    .core_rst_n_west       (core_rst_n_west),
+    .ring_rst_n_early      (ring_rst_n_early),
+    .ring_rst_n_slice      (ring_rst_n_slice),
+    .ring_rst_n_top        (ring_rst_n_top)
   );
 
   // ===========================================================================
@@ -67,15 +69,15 @@ module swe_top
   logic                            all_last;
 
   top_iq_sched u_iq_sched (
-    .core_clk   (core_clk),
-    .rst_n      (core_rst_n_column[SLICES/2-1]),
-    .rst_n_sync (core_rst_n_sync),
-    .iq_valid   (iq_valid),
-    .iq_first   (iq_first),
-    .iq_ready   (iq_ready),
-    .all_last   (all_last),
-    .lane_valid (lane_valid),
-    .lane_first (lane_first)
+    .core_clk    (core_clk),
+    .rst_n       (core_rst_n_column[SLICES/2-1]),
+    .rst_n_early (core_rst_n_early[SLICES/2-1]),
+    .iq_valid    (iq_valid),
+    .iq_first    (iq_first),
+    .iq_ready    (iq_ready),
+    .all_last    (all_last),
+    .lane_valid  (lane_valid),
+    .lane_first  (lane_first)
   );
 
   for (genvar k = 0; k < SLICES; k++) begin : g_lane
@@ -320,7 +322,7 @@ module swe_top
   top_fit u_fit (
     .core_clk        (core_clk),
     .rst_n           (core_rst_n_west),
-    .rst_n_sync      (core_rst_n_sync),
+    .rst_n_early     (core_rst_n_west_early),
     .scan_en         (scan_en),
     .dly_valid       (dly_valid),
     .dly_ready       (dly_ready),
@@ -343,24 +345,24 @@ module swe_top
   // ===========================================================================
 
   top_ring_top u_ring_top (
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n_top),
-    .ring_rst_n_sync (ring_rst_n_sync),
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n_west),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .node_out_valid  (ring_valid[0]),
-    .node_out_data   (ring_data[0]),
-    .return_valid    (ring_valid[SLICES]),
-    .return_data     (ring_data[SLICES]),
-    .k_speed         (k_speed),
-    .k_mod           (k_mod),
-    .slope_floor     (slope_floor),
-    .results_count   (results_count),
-    .ensembles_count (ensembles_count)
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n_top),
+    .ring_rst_n_early (ring_rst_n_early),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n_west),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .node_out_valid   (ring_valid[0]),
+    .node_out_data    (ring_data[0]),
+    .return_valid     (ring_valid[SLICES]),
+    .return_data      (ring_data[SLICES]),
+    .k_speed          (k_speed),
+    .k_mod            (k_mod),
+    .slope_floor      (slope_floor),
+    .results_count    (results_count),
+    .ensembles_count  (ensembles_count)
   );
 
   // ===========================================================================

@@ -7,7 +7,7 @@ module top_fit
 (
   input  logic              core_clk,
   input  logic              rst_n,
-  input  logic              rst_n_sync,
+  input  logic              rst_n_early,
   input  logic              scan_en,
 
   input  logic              dly_valid,
@@ -264,7 +264,7 @@ module top_fit
   top_res_out u_res_out (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
-    .rst_n_sync      (rst_n_sync),
+    .rst_n_early     (rst_n_early),
     .push            (result_push),
     .push_last       (result_last),
     .push_data       (result_data),

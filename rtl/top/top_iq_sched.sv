@@ -7,7 +7,7 @@ module top_iq_sched
 (
   input  logic              core_clk,
   input  logic              rst_n,
-  input  logic              rst_n_sync,
+  input  logic              rst_n_early,
   input  logic              iq_valid,
   input  logic              iq_first,
   output logic              iq_ready,
@@ -21,13 +21,20 @@ module top_iq_sched
   // ===========================================================================
 
   logic ready;
+  logic port_open;
   logic take;
   logic start;
   logic advance;
 
-  // The synchronizer output drops iq_ready in the cycle the reset pin falls,
-  // before the pipelined reset reaches this register.
-  assign iq_ready = ready & rst_n_sync;
+  // Closing register, low from the edge after the pipeline's first stage
+  // falls and three edges before the reset reaches this unit, so that
+  // iq_ready falls on a clock edge and no beat is taken once a core reset
+  // has begun.
+  always_ff @(posedge core_clk) begin
+    port_open <= rst_n_early;
+  end
+
+  assign iq_ready = ready & port_open;
   assign take     = iq_valid & iq_ready;
   assign start    = take & iq_first;
 

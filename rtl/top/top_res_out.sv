@@ -7,7 +7,7 @@ module top_res_out
 (
   input  logic              core_clk,
   input  logic              rst_n,
-  input  logic              rst_n_sync,
+  input  logic              rst_n_early,
   input  logic              push,
   input  logic              push_last,
   input  logic [RES_W-1:0]  push_data,
@@ -20,11 +20,9 @@ module top_res_out
   output logic [15:0]       ensembles_count
 );
 
-  // Two entries and the port register hold three results, one regression
-  // slot of nine cycles each, so the sink can hold res_ready low for about
-  // 27 cycles before the regression waits. A result stays in the port
-  // register until it is offered, and an offered result is always taken,
-  // so the ready latency needs no further entry.
+  // The queue's two entries, the skid register and the port register hold
+  // four results, so the sink can hold res_ready low for about 36 cycles
+  // before the regression waits.
   localparam int         DEPTH      = 2;
   localparam logic [1:0] COUNT_FULL = 2'(DEPTH);
 
@@ -32,11 +30,14 @@ module top_res_out
   logic           write_slot;
   logic           read_slot;
   logic [1:0]     count;
-  logic           ready_port;
-  logic           offered;
-  logic           held;
-  logic           held_next;
   logic           load;
+  logic [RES_W:0] head;
+  logic           skid_valid;
+  logic [RES_W:0] skid;
+  logic           port_valid;
+  logic           port_open;
+  logic           port_free;
+  logic           port_load;
   logic           taken;
   logic           counted;
   logic           counted_last;
@@ -45,13 +46,11 @@ module top_res_out
   // Queue
   // ===========================================================================
 
-  // The pop logic works from registers alone: ready_port is res_ready one
-  // cycle late, and a word offered in a cycle is always taken, so taken is
-  // the port's res_valid, rebuilt from the registers that set it.
-  assign full      = (count == COUNT_FULL);
-  assign taken     = ready_port & held;
-  assign load      = (count != 2'd0) & (!held | taken);
-  assign held_next = load | (held & !taken);
+  // The queue pops into the skid register's slot whenever that is empty, a
+  // decision made from registers alone, so res_ready stays off the pop logic.
+  assign full = (count == COUNT_FULL);
+  assign load = (count != 2'd0) & !skid_valid;
+  assign head = entry[read_slot];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -72,53 +71,66 @@ module top_res_out
   end
 
   // ===========================================================================
-  // Port registers
+  // Skid and port registers
   // ===========================================================================
 
-  // The port register holds the head result until it is taken (held). The
-  // ready latency is one cycle: a result is offered at an edge only if
-  // res_ready is high at that edge, so res_valid is a one-cycle strobe that
-  // the sink always takes, and ready_port is 1 in every cycle in which it
-  // is high. res_ready reaches the offered register through one gate beside
-  // the port, and no other path leaves the pin.
+  // A popped result goes to the port register if that is free at the same
+  // edge, and otherwise waits in the skid register, which the port register
+  // empties first. The port register holds its result until res_valid and
+  // res_ready meet.
+  assign taken     = res_valid & res_ready;
+  assign port_free = !port_valid | taken;
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      ready_port <= 1'b0;
-      held       <= 1'b0;
-      offered    <= 1'b0;
-    end else begin
-      ready_port <= res_ready;
-      held       <= held_next;
-      offered    <= res_ready & held_next;
+    if (!skid_valid) begin
+      skid <= head;
     end
   end
 
-  // The synchronizer output drops res_valid in the cycle the reset pin
-  // falls, before the pipelined reset reaches this queue, so that no result
-  // is transferred once a core reset has begun.
-  assign res_valid = offered & rst_n_sync;
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      port_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid ? !port_free : load & !port_free;
+      if (port_free) begin
+        port_valid <= port_load;
+      end
+    end
+  end
+
+  assign port_load = port_free & (skid_valid | load);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       res_last <= 1'b0;
-    end else if (load) begin
-      res_last <= entry[read_slot][RES_W];
+    end else if (port_load) begin
+      res_last <= skid_valid ? skid[RES_W] : head[RES_W];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (load) begin
-      res_data <= entry[read_slot][RES_W-1:0];
+    if (port_load) begin
+      res_data <= skid_valid ? skid[RES_W-1:0] : head[RES_W-1:0];
     end
   end
+
+  // Closing register, low from the edge after the pipeline's first stage
+  // falls and three edges before the reset reaches this unit, so that the
+  // port closes on a clock edge and no result is taken once a core reset
+  // has begun.
+  always_ff @(posedge core_clk) begin
+    port_open <= rst_n_early;
+  end
+
+  assign res_valid = port_valid & port_open;
 
   // ===========================================================================
   // Counters
   // ===========================================================================
 
-  // The counters count transfers, the cycles with res_valid high, from a
-  // registered copy of taken, one cycle late, so that the 16-bit increments
-  // hang off one register and not off the pop logic's enable net.
+  // The counters count transfers from a registered copy of taken, one cycle
+  // late, so that the 16-bit increments stay off the res_ready input path.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       counted      <= 1'b0;
@@ -146,8 +158,7 @@ module top_res_out
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
       queue_overflow      : assert (!(push && full));
-      offer_without_ready : assert (!offered || ready_port);
-      offer_not_taken     : assert (offered == taken);
+      skid_without_port   : assert (!skid_valid || port_valid);
     end
   end
 

@@ -7,7 +7,7 @@ module top_ring_top
 (
   input  logic              ring_clk,
   input  logic              ring_rst_n,
-  input  logic              ring_rst_n_sync,
+  input  logic              ring_rst_n_early,
   input  logic              core_clk,
   input  logic              core_rst_n,
   input  logic              ring_in_valid,
@@ -195,6 +195,7 @@ module top_ring_top
   // ===========================================================================
 
   logic return_valid_q;
+  logic port_open;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -204,9 +205,15 @@ module top_ring_top
     end
   end
 
-  // The synchronizer output drops ring_out_valid in the cycle the reset pin
-  // falls, so that no word of a packet cut by the reset leaves the block.
-  assign ring_out_valid = return_valid_q & ring_rst_n_sync;
+  // Closing register, low from the edge after the pipeline's first stage
+  // falls and two edges before the reset reaches the ring, so that
+  // ring_out_valid falls on a clock edge and no word of a packet cut by the
+  // reset leaves the block after it.
+  always_ff @(posedge ring_clk) begin
+    port_open <= ring_rst_n_early;
+  end
+
+  assign ring_out_valid = return_valid_q & port_open;
 
   always_ff @(posedge ring_clk) begin
     ring_out_data <= return_data;
@@ -216,17 +223,31 @@ module top_ring_top
   // Scale set to the core
   // ===========================================================================
 
-  // The ring sends the whole set again as soon as the previous transfer is
-  // acknowledged, so the core holds the current set within a few ring cycles
-  // of any write or reset, whatever the toggles held before. The receiving
-  // side follows the request toggle without taking it while in reset, which
-  // leaves no stale difference to be taken when its reset ends. For the same
-  // reason the toggle synchronizers are never reset.
+  // The ring reloads the holding register and toggles the request whenever
+  // no request is outstanding, so the core takes the whole set again within
+  // a few ring cycles of any write, and the reset values while the ring is in
+  // reset. No reset touches this side, so a ring reset of any length neither
+  // stops the transfers nor changes the holding register under a copy. The
+  // request toggles by branches, not by inversion, so that an unknown start
+  // state resolves in a four-state simulation. The core follows the toggle
+  // through its own reset without copying.
   logic [47:0] scale_hold;
   logic        scale_request;
   logic        scale_request_core;
   logic        scale_seen;
   logic        scale_ack_ring;
+
+  always_ff @(posedge ring_clk) begin
+    if (scale_request != scale_ack_ring) begin
+      scale_request <= scale_request;
+    end else if (scale_request) begin
+      scale_hold    <= {k_speed_reg, k_mod_reg, floor_reg};
+      scale_request <= 1'b0;
+    end else begin
+      scale_hold    <= {k_speed_reg, k_mod_reg, floor_reg};
+      scale_request <= 1'b1;
+    end
+  end
 
   sync_2ff u_scale_request_sync (
     .clk      (core_clk),
@@ -242,22 +263,10 @@ module top_ring_top
     .sync_out (scale_ack_ring)
   );
 
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      scale_hold    <= {K_SPEED_RESET, K_MOD_RESET, FLOOR_RESET};
-      scale_request <= 1'b0;
-    end else if (scale_ack_ring == scale_request) begin
-      scale_hold    <= {k_speed_reg, k_mod_reg, floor_reg};
-      scale_request <= !scale_request;
-    end
-  end
-
   always_ff @(posedge core_clk) begin
     scale_seen <= scale_request_core;
   end
 
-  // The core copy keeps its value through a core reset until the next
-  // transfer replaces it.
   always_ff @(posedge core_clk) begin
     if (core_rst_n & (scale_request_core != scale_seen)) begin
       k_speed     <= scale_hold[47:32];
@@ -270,11 +279,29 @@ module top_ring_top
   // Status to the ring
   // ===========================================================================
 
+  // The core reloads the holding register and toggles the request whenever
+  // no request is outstanding. The core reset clears the counters alone, and
+  // the cleared values cross with the next transfer, so the holding register
+  // never changes while the ring copies it and the ring's copy never waits
+  // for the end of a core reset. The request toggles by branches, as above.
+  // The ring follows the toggle through its own reset without copying.
   logic [31:0] status_hold;
   logic        status_request;
   logic        status_request_ring;
   logic        status_seen;
   logic        status_ack_core;
+
+  always_ff @(posedge core_clk) begin
+    if (status_request != status_ack_core) begin
+      status_request <= status_request;
+    end else if (status_request) begin
+      status_hold    <= {results_count, ensembles_count};
+      status_request <= 1'b0;
+    end else begin
+      status_hold    <= {results_count, ensembles_count};
+      status_request <= 1'b1;
+    end
+  end
 
   sync_2ff u_status_request_sync (
     .clk      (ring_clk),
@@ -289,16 +316,6 @@ module top_ring_top
     .async_in (status_seen),
     .sync_out (status_ack_core)
   );
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      status_hold    <= '0;
-      status_request <= 1'b0;
-    end else if (status_ack_core == status_request) begin
-      status_hold    <= {results_count, ensembles_count};
-      status_request <= !status_request;
-    end
-  end
 
   always_ff @(posedge ring_clk) begin
     status_seen <= status_request_ring;

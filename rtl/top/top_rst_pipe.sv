@@ -5,6 +5,7 @@
 module top_rst_pipe (
   input  logic core_clk,
   input  logic rst_n_sync,
+  output logic rst_n_early,
   output logic rst_n_slice,
   output logic rst_n_column
 );
@@ -15,6 +16,7 @@ module top_rst_pipe (
     stage <= {stage[2:0], rst_n_sync};
   end
 
+  assign rst_n_early  = stage[0];
   assign rst_n_slice  = stage[2];
   assign rst_n_column = stage[3];
 
