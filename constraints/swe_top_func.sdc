@@ -94,11 +94,12 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_pins
 # Crossings
 # ==============================================================================
 
-# The scale set and the status words cross by four-phase handshakes: the
-# sending side holds the word and its request until the acknowledge returns.
-# Each path into the other domain is bounded to one core period without clock
-# latency, well inside the two-stage synchronizer's latency, and has no hold
-# check.
+# The scale set and the status words cross by toggle handshakes. The sending
+# side, which no reset touches, reloads its holding register only when the
+# acknowledge of its last request has returned, so the word is stable while
+# the other side copies it. Each path into the other domain is bounded to one
+# core period without clock latency, well inside the two-stage synchronizer's
+# latency, and has no hold check.
 
 # Ring to core: scale request and the core's copy of the scale set
 set ring_to_core [get_cells {u_ring_top.u_scale_request_sync.meta* u_ring_top.u_status_ack_sync.meta*

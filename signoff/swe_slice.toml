@@ -61,7 +61,7 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# Status words cross from core_clk to ring_clk by a four-phase handshake
+# Status words cross from core_clk to ring_clk by a toggle handshake
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.status_req", "u_ring.status_ack"]

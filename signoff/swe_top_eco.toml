@@ -87,7 +87,7 @@ modes  = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through two stages of their own clock"
 
 # Scale set from ring_clk to core_clk and status from core_clk to ring_clk,
-# each by a four-phase handshake
+# each by a toggle handshake
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_top.scale_request", "u_ring_top.scale_seen", "u_ring_top.status_request", "u_ring_top.status_seen"]
@@ -97,10 +97,10 @@ reason = "requests and acknowledges of the two handshakes, each into a two-stage
 scheme = "qualified"
 from   = ["u_ring_top.scale_hold"]
 to     = ["u_ring_top.k_speed", "u_ring_top.k_mod", "u_ring_top.slope_floor"]
-reason = "the ring holds the scale set while its request is outstanding, and the core loads it on the synchronized request"
+reason = "the ring side, which no reset touches, reloads the scale set only when no request is outstanding, and the core loads it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_top.status_hold"]
 to     = ["u_ring_top.results_ring", "u_ring_top.ensembles_ring"]
-reason = "the core holds the status word while its request is outstanding, and the ring loads it on the synchronized request"
+reason = "the core side, which no reset touches, reloads the status word only when no request is outstanding, and the ring loads it on the synchronized request"
