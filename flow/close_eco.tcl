@@ -37,7 +37,7 @@ set all_arrivals  {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![[$inst getMaster] isSequential] ||
-      ![regexp {^(g_lane\[\d+\]\.u_iq_lane/port_|u_iq_sched\.|u_fit\.u_res_out\.(res_|port_|skid_valid|counted))} $name]} {
+      ![regexp {^(g_lane\[\d+\]\.u_iq_lane/port_|u_iq_sched\.|u_fit\.u_res_out\.(port_|counted))} $name]} {
     continue
   }
   set pin [get_pins [$inst getName]/CLK]

@@ -20,9 +20,9 @@ module top_res_out
   output logic [15:0]       ensembles_count
 );
 
-  // The queue's two entries, the skid register and the port register hold
-  // four results, so the sink can hold res_ready low for about 36 cycles
-  // before the regression waits.
+  // The queue's two entries and the two port entries hold four results, so
+  // the sink can hold res_ready low for about 36 cycles before the
+  // regression waits.
   localparam int         DEPTH      = 2;
   localparam logic [1:0] COUNT_FULL = 2'(DEPTH);
 
@@ -31,13 +31,11 @@ module top_res_out
   logic           read_slot;
   logic [1:0]     count;
   logic           load;
-  logic [RES_W:0] head;
-  logic           skid_valid;
-  logic [RES_W:0] skid;
-  logic           port_valid;
+  logic [RES_W:0] port_entry [2];
+  logic [1:0]     port_valid;
+  logic           port_head;
+  logic           port_tail;
   logic           port_open;
-  logic           port_free;
-  logic           port_load;
   logic           taken;
   logic           counted;
   logic           counted_last;
@@ -46,11 +44,11 @@ module top_res_out
   // Queue
   // ===========================================================================
 
-  // The queue pops into the skid register's slot whenever that is empty, a
-  // decision made from registers alone, so res_ready stays off the pop logic.
+  // The queue pops into the port entry at the tail whenever that is empty, a
+  // decision made from registers alone, so res_ready stays off the pop logic
+  // and off the enables of the result registers.
   assign full = (count == COUNT_FULL);
-  assign load = (count != 2'd0) & !skid_valid;
-  assign head = entry[read_slot];
+  assign load = (count != 2'd0) & !port_valid[port_tail];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -71,47 +69,47 @@ module top_res_out
   end
 
   // ===========================================================================
-  // Skid and port registers
+  // Port entries
   // ===========================================================================
 
-  // A popped result goes to the port register if that is free at the same
-  // edge, and otherwise waits in the skid register, which the port register
-  // empties first. The port register holds its result until res_valid and
-  // res_ready meet.
-  assign taken     = res_valid & res_ready;
-  assign port_free = !port_valid | taken;
-
-  always_ff @(posedge core_clk) begin
-    if (!skid_valid) begin
-      skid <= head;
-    end
-  end
+  // Two entries used in turn. The one at the head drives the port and holds
+  // its result until res_valid and res_ready meet. res_ready reaches only
+  // the head pointer, the valid flags and the counters' register.
+  assign taken = res_valid & res_ready;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      skid_valid <= 1'b0;
-      port_valid <= 1'b0;
+      port_valid <= '0;
+      port_head  <= 1'b0;
+      port_tail  <= 1'b0;
     end else begin
-      skid_valid <= skid_valid ? !port_free : load & !port_free;
-      if (port_free) begin
-        port_valid <= port_load;
+      port_head <= port_head ^ taken;
+      port_tail <= port_tail ^ load;
+      for (int i = 0; i < 2; i++) begin
+        if (load && port_tail == 1'(i)) begin
+          port_valid[i] <= 1'b1;
+        end else if (taken && port_head == 1'(i)) begin
+          port_valid[i] <= 1'b0;
+        end
       end
     end
   end
 
-  assign port_load = port_free & (skid_valid | load);
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      res_last <= 1'b0;
-    end else if (port_load) begin
-      res_last <= skid_valid ? skid[RES_W] : head[RES_W];
+  // The last flags are reset, so that res_last is known from the first edge
+  // after reset.
+  for (genvar i = 0; i < 2; i++) begin : g_port
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        port_entry[i][RES_W] <= 1'b0;
+      end else if (load && port_tail == 1'(i)) begin
+        port_entry[i][RES_W] <= entry[read_slot][RES_W];
+      end
     end
-  end
 
-  always_ff @(posedge core_clk) begin
-    if (port_load) begin
-      res_data <= skid_valid ? skid[RES_W-1:0] : head[RES_W-1:0];
+    always_ff @(posedge core_clk) begin
+      if (load && port_tail == 1'(i)) begin
+        port_entry[i][RES_W-1:0] <= entry[read_slot][RES_W-1:0];
+      end
     end
   end
 
@@ -123,7 +121,9 @@ module top_res_out
     port_open <= rst_n_early;
   end
 
-  assign res_valid = port_valid & port_open;
+  assign res_valid = port_valid[port_head] & port_open;
+  assign res_last  = port_entry[port_head][RES_W];
+  assign res_data  = port_entry[port_head][RES_W-1:0];
 
   // ===========================================================================
   // Counters
@@ -158,7 +158,7 @@ module top_res_out
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
       queue_overflow      : assert (!(push && full));
-      skid_without_port   : assert (!skid_valid || port_valid);
+      port_overrun        : assert (!(load && port_valid[port_tail]));
     end
   end
 
