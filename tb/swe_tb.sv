@@ -29,6 +29,12 @@ module swe_tb;
   localparam int RING_FIRST_EDGE   = 6;
   localparam int RING_LATENCY      = 19;
   localparam real RING_PERIOD      = 8.0;
+  localparam int OPEN_EDGES        = 2;
+  localparam int CLEAR_EDGE        = 5;
+  localparam int STATUS_SETTLE     = 8;
+  localparam int STATUS_RESET      = 72;
+  localparam int STATUS_POSITIONS  = 6;
+  localparam int BURST_RESULTS     = 5;
 
   localparam int NODE_TOP          = 0;
   localparam int NODE_BEYOND       = 9;
@@ -292,8 +298,8 @@ module swe_tb;
   int           core_edge      = 0;
   int           ring_edge_rel  = 0;
   longint       ring_edge      = 0;
-  bit           core_reset_seen = 1'b0;
   bit           ring_reset_seen = 1'b0;
+  int           ring_reset_edge = 0;
 
   task automatic run_core_clock();
     forever begin
@@ -340,9 +346,9 @@ module swe_tb;
       #(0.2);
   endtask
 
+  // The sink lets go of the expected results at the second edge of the reset
   task automatic core_reset_pulse(int cycles);
     core_rst_n = 1'b0;
-    sink_abandon();
     #(cycles * core_period);
     core_rst_n = 1'b1;
   endtask
@@ -408,8 +414,7 @@ module swe_tb;
   always @(posedge core_clk) begin
     cycle = cycle + 1;
     if (!core_rst_n) begin
-      core_edge       = 0;
-      core_reset_seen = 1'b1;
+      core_edge = 0;
     end else if (core_edge < 1000000) begin
       core_edge = core_edge + 1;
     end
@@ -481,10 +486,15 @@ module swe_tb;
   bit           snk_toggle     = 1'b0;
   bit           snk_steady     = 1'b0;
   int           snk_ready_pct  = 100;
-  longint       taken_low      = 0;
+  bit           snk_live       = 1'b0;
+  int           snk_reset_edge = 0;
+  int           snk_wait       = 0;
+  longint       results_held   = 0;
+  longint       reset_results  = 0;
   longint       valid_edges    = 0;
   bit           burst_armed    = 1'b0;
-  int           burst_due      = 0;
+  bit           burst_open     = 1'b0;
+  int           burst_count    = 0;
   logic [39:0]  bin_results [WINDOWS];
   longint       bin_first      = 0;
   longint       last_bin_first = -1;
@@ -585,26 +595,56 @@ module swe_tb;
     end
   endfunction
 
-  // Every cycle with res_valid transfers a result, also the first cycle in
-  // which res_ready is low. Outputs are judged once the first reset has acted.
+  // A result is transferred at an edge with res_valid and res_ready high,
+  // also at the first two edges after core_rst_n falls. Outputs are judged
+  // once the first reset has closed the port.
   always @(posedge core_clk) begin
+    bit open;
+
+    snk_reset_edge = core_rst_n ? 0 : snk_reset_edge + 1;
+    open = snk_live && snk_reset_edge <= OPEN_EDGES;
+
     // Edges with res_valid, also with the pin low
-    if (core_reset_seen && res_valid)
+    if (snk_live && res_valid)
       valid_edges++;
 
-    if (core_reset_seen && core_rst_n && res_valid && res_ready)
+    if (open && res_valid && res_ready) begin
+      if (snk_wait > 0)
+        results_held++;
+      if (snk_toggle && snk_wait > 1)
+        report_error($sformatf("result taken after %0d edges with res_ready low while it toggled", snk_wait));
+      if (!core_rst_n)
+        reset_results++;
+      snk_wait = 0;
       take_result(res_data, res_last);
-
-    // Queue burst, one result at each of the three edges after the first
-    // permission that ends a long hold
-    if (burst_due > 0) begin
-      if (!res_valid)
-        report_error($sformatf("no result at edge %0d after res_ready rose, with the queue full", 4 - burst_due));
-      burst_due--;
+    end else if (open && res_valid) begin
+      snk_wait++;
     end
+
+    if (snk_reset_edge == OPEN_EDGES) begin
+      snk_wait = 0;
+      sink_abandon();
+    end
+    if (snk_reset_edge > OPEN_EDGES)
+      snk_live = 1'b1;
+
+    // After a long hold, the block's four results and the regression's one
+    // come at consecutive edges from the first edge with res_ready high
     if (burst_armed && res_ready) begin
       burst_armed = 1'b0;
-      burst_due   = 3;
+      burst_open  = 1'b1;
+      burst_count = 0;
+    end
+    if (burst_open) begin
+      if (res_valid && res_ready) begin
+        burst_count++;
+      end else begin
+        burst_open = 1'b0;
+        $display("%0d results at consecutive edges after res_ready rose", burst_count);
+        if (burst_count != BURST_RESULTS)
+          report_error($sformatf("%0d results at consecutive edges after res_ready rose, expected %0d",
+                                 burst_count, BURST_RESULTS));
+      end
     end
 
     if (snk_hold)
@@ -829,27 +869,29 @@ module swe_tb;
     end else if (ring_out_valid && ring_rst_n) begin
       report_error($sformatf("unexpected ring word %04h at edge %0d", ring_out_data, ring_edge));
     end else if (ring_out_valid) begin
-      report_error($sformatf("ring_out_valid high during ring reset, word %04h", ring_out_data));
+      report_error($sformatf("ring_out_valid high at edge %0d of ring_rst_n low, word %04h", ring_reset_edge, ring_out_data));
     end
   endfunction
 
+  // The first two edges after ring_rst_n falls still return the words due
+  // there. Outputs are judged once the first reset has closed the port.
   always @(posedge ring_clk) begin
-    bit reset_edge_one;
-
-    // A word launched before the reset may still show at its first edge
-    reset_edge_one = !ring_rst_n && ring_edge_rel != 0;
     ring_edge++;
     if (!ring_rst_n) begin
-      ring_edge_rel   = 0;
-      ring_reset_seen = 1'b1;
-    end else if (ring_edge_rel < 1000000) begin
-      ring_edge_rel++;
+      ring_edge_rel = 0;
+      ring_reset_edge++;
+      if (ring_reset_edge > OPEN_EDGES)
+        ring_reset_seen = 1'b1;
+    end else begin
+      ring_reset_edge = 0;
+      if (ring_edge_rel < 1000000)
+        ring_edge_rel++;
     end
     count_at_edge[ring_edge % 64] = dut_results;
 
     if (ring_in_valid)
       ring_word_taken(ring_in_data);
-    if (ring_reset_seen && !reset_edge_one)
+    if (ring_reset_seen)
       ring_check_output();
 
     if (tx_second) begin
@@ -867,17 +909,20 @@ module swe_tb;
     end
   end
 
-  // Packets still in the ring, and any not yet sent, are lost
+  // Packets still in the ring, and any not yet sent, are lost, except for
+  // the words due at the first two edges
   function automatic void ring_abandon();
     tx_header.delete();
     tx_data.delete();
     tx_second = 1'b0;
     rx_second = 1'b0;
-    exp_due.delete();
-    exp_word.delete();
-    exp_mode.delete();
-    exp_edge.delete();
-    exp_sent.delete();
+    while (exp_due.size() > 0 && exp_due[exp_due.size() - 1] > ring_edge + OPEN_EDGES) begin
+      void'(exp_due.pop_back());
+      void'(exp_word.pop_back());
+      void'(exp_mode.pop_back());
+      void'(exp_edge.pop_back());
+      void'(exp_sent.pop_back());
+    end
     reg_k_speed = K_SPEED_RESET;
     reg_k_mod   = K_MOD_RESET;
     reg_floor   = FLOOR_RESET;
@@ -922,6 +967,67 @@ module swe_tb;
   endtask
 
   // ===========================================================================
+  // Ports at the fall of a reset pin
+  // ===========================================================================
+
+  // iq_ready, res_valid and ring_out_valid keep their values from the fall of
+  // their reset pin to the next edge of their clock, once the first reset
+  // has closed the ports. The edges themselves are judged by the port
+  // checker, the sink and the ring monitor.
+  realtime      core_fall_time  = 0.0;
+  realtime      ring_fall_time  = 0.0;
+  bit           core_fall_due   = 1'b0;
+  bit           ring_fall_due   = 1'b0;
+  realtime      iq_ready_moved  = -1.0;
+  realtime      res_valid_moved = -1.0;
+  realtime      ring_out_moved  = -1.0;
+
+  // Edges of both kinds, because a plain @(signal) block runs only once in
+  // a Verilator build
+  always @(posedge iq_ready or negedge iq_ready)             iq_ready_moved  = $realtime;
+  always @(posedge res_valid or negedge res_valid)           res_valid_moved = $realtime;
+  always @(posedge ring_out_valid or negedge ring_out_valid) ring_out_moved  = $realtime;
+
+  // Pins set at time 0 fall before the ports have settled
+  always @(negedge core_rst_n) begin
+    if ($realtime > 0.0) begin
+      core_fall_time = $realtime;
+      core_fall_due  = 1'b1;
+    end
+  end
+
+  always @(negedge ring_rst_n) begin
+    if ($realtime > 0.0) begin
+      ring_fall_time = $realtime;
+      ring_fall_due  = 1'b1;
+    end
+  end
+
+  function automatic void check_held(string port, realtime moved, string pin, realtime fall);
+    if (moved >= fall && moved < $realtime)
+      report_error($sformatf("%s changed %0.3f ns after %s fell, %0.3f ns before the next edge",
+                             port, moved - fall, pin, $realtime - moved));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_fall_due && $realtime > core_fall_time) begin
+      core_fall_due = 1'b0;
+      if (snk_live) begin
+        check_held("iq_ready", iq_ready_moved, "core_rst_n", core_fall_time);
+        check_held("res_valid", res_valid_moved, "core_rst_n", core_fall_time);
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_fall_due && $realtime > ring_fall_time) begin
+      ring_fall_due = 1'b0;
+      if (ring_reset_seen)
+        check_held("ring_out_valid", ring_out_moved, "ring_rst_n", ring_fall_time);
+    end
+  end
+
+  // ===========================================================================
   // Status counters
   // ===========================================================================
 
@@ -943,6 +1049,53 @@ module swe_tb;
     end
     ring_idle();
     stat_mode = WORD_ANY;
+  endtask
+
+  // Core reset of STATUS_RESET ring cycles with RESULTS and ENSEMBLES read
+  // back to back. The counters clear at core edge 5 of the reset, and every
+  // read whose data word reaches node 0 from eight ring cycles after that
+  // edge must return 0. The pin rises 0.1 ns after a falling edge of
+  // ring_clk, so that every such reset leaves the status transfer at the
+  // same point of the ring cycle. The ring must be idle.
+  longint       core_release_edge = 0;
+
+  always @(posedge core_rst_n)
+    core_release_edge = ring_edge;
+
+  task automatic status_in_core_reset();
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(STATUS_RESET * RING_PERIOD);
+        @(negedge ring_clk);
+        #(0.1);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (CLEAR_EDGE) @(posedge core_clk);
+
+        // A read queued now has its data word taken at the second edge after the next
+        #((STATUS_SETTLE - 2) * RING_PERIOD);
+        stat_mode = WORD_EXACT;
+        for (int i = 0; i < STATUS_RESET / 2 - STATUS_SETTLE; i++)
+          ring_read(NODE_TOP, (i % 2 == 0) ? ADDR_RESULTS : ADDR_ENSEMBLES);
+        ring_idle();
+        stat_mode = WORD_ANY;
+      end
+    join
+  endtask
+
+  // Waits for the middle of the core cycle after a ring edge whose count from
+  // the last core release is position modulo STATUS_POSITIONS. Resets at
+  // every position cover each phase of a status transfer that repeats within
+  // that many ring cycles.
+  task automatic status_position(int position);
+    @(negedge ring_clk);
+    while ((ring_edge + 1 - core_release_edge) % STATUS_POSITIONS != position)
+      @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(0.2);
+    core_safe_point();
   endtask
 
   // ===========================================================================
@@ -979,8 +1132,9 @@ module swe_tb;
   // Bubbles, back-pressure and a stretch without res_ready longer than a
   // correlation. The next ensemble is offered throughout, so a beat taken
   // while the slices still read the ensemble would corrupt the results.
-  // res_ready then stays high for eight cycles, so the three results held
-  // by the full queue must come out at consecutive edges.
+  // res_ready then stays high for eight cycles, so the four results held by
+  // the block and the one held by the regression must come out at
+  // consecutive edges.
   task automatic test_stalls();
     load_case(CASE_WAVE);
     load_case(CASE_EDGE);
@@ -1006,8 +1160,8 @@ module swe_tb;
         snk_hold    = 1'b0;
         wait_core(8);
         snk_steady  = 1'b0;
-        if (burst_armed || burst_due > 0)
-          report_error("queue burst after the hold not checked");
+        if (burst_armed || burst_open)
+          report_error("results after the hold not checked");
       end
       while (results_total < RESULTS) begin
         ring_read(NODE_TOP, ADDR_RESULTS);
@@ -1089,28 +1243,35 @@ module swe_tb;
     ring_idle();
   endtask
 
-  // Core reset alone in mid-load and at the first results of four ensembles,
-  // with ring values kept. Each reset in the results falls at an offset, in
-  // cycles, from the edge at which result 3 is due, predicted from the
-  // spacing of results 1 and 2: just after that edge, 4.4 cycles before it,
-  // in the cycle with res_valid high, and just before the edge. These pins
-  // fall close to an edge on purpose.
+  // Core reset alone in mid-load, in a cycle with iq_ready high, and at the
+  // first results of nine ensembles, with ring values kept. Four resets fall
+  // at an offset, in cycles, from the edge at which result 3 is due,
+  // predicted from the spacing of results 1 and 2: just after that edge, 4.4
+  // cycles before it, in the cycle with res_valid high, and just before the
+  // edge. These pins fall close to an edge on purpose, and a result due at
+  // one of the first two edges of the reset is still taken. In the next
+  // five, result 3 waits with res_ready low, which rises at the first edge
+  // of the reset. Every reset in the results is long, with the status read
+  // during it, and the last five and a final one after a whole ensemble
+  // fall at the six positions of the status sweep.
   real         due_offsets [4] = '{0.1, -4.4, -0.7, -0.05};
 
   task automatic test_core_reset();
     int     reset_beat;
     int     slope_floor;
+    int     due_results;
     longint first_cycle;
     longint due_cycle;
     longint taken_before;
     longint taken_expected;
     longint valid_before;
+    longint reset_before;
     real    delay;
 
     load_case(CASE_WAVE);
     load_case(CASE_RANDOM);
     slope_floor = split_floor(CASE_RANDOM);
-    start_watchdog(220000);
+    start_watchdog(520000);
     initial_reset();
     wait_ring_released();
 
@@ -1121,7 +1282,9 @@ module swe_tb;
     @(negedge core_clk);
     source_ensemble(CASE_RANDOM);
     while (src_next < reset_beat) @(negedge core_clk);
-    core_safe_point();
+    do
+      core_safe_point();
+    while (!iq_ready);
     source_ensemble(CASE_WAVE);
     core_reset_pulse(CORE_RESET_CYCLES);
     expect_ensemble(CASE_WAVE);
@@ -1146,30 +1309,75 @@ module swe_tb;
       if (results_total != taken_expected)
         report_error($sformatf("%0d results taken before a core reset at %0.2f cycles from result 3, expected %0d",
                                results_total - taken_before, due_offsets[r], taken_expected - taken_before));
-      $display("core reset at %0.2f cycles from result 3, %0d results after result 2",
-               due_offsets[r], results_total - taken_before - 2);
+      due_results  = (due_offsets[r] < 0.0 && due_offsets[r] > -real'(OPEN_EDGES)) ? 1 : 0;
       valid_before = valid_edges;
+      reset_before = reset_results;
       source_ensemble(CASE_RANDOM);
-      core_reset_pulse(CORE_RESET_CYCLES);
+      status_in_core_reset();
       expect_ensemble(CASE_RANDOM);
+      $display("core reset at %0.2f cycles from result 3, %0d results after result 2, %0d in the reset",
+               due_offsets[r], results_total - taken_before - 2, reset_results - reset_before);
+      if (reset_results - reset_before != due_results)
+        report_error($sformatf("%0d results taken in a core reset at %0.2f cycles from result 3, expected %0d",
+                               reset_results - reset_before, due_offsets[r], due_results));
       wait_core_released();
       ring_read_scale();
       check_status(0, 0, WORD_EXACT);
       check_start_edge($sformatf("reset at %0.2f cycles from result 3", due_offsets[r]));
 
       wait_source_done();
-      if (valid_edges != valid_before)
-        report_error($sformatf("res_valid high at %0d edges from a core reset at %0.2f cycles from result 3 to the end of the next load",
-                               valid_edges - valid_before, due_offsets[r]));
+      if (valid_edges - valid_before != due_results)
+        report_error($sformatf("res_valid high at %0d edges from a core reset at %0.2f cycles from result 3 to the end of the next load, expected %0d",
+                               valid_edges - valid_before, due_offsets[r], due_results));
+    end
+
+    // Result 3 held with res_ready low and taken at the second edge of the
+    // reset, at five positions of the status sweep
+    for (int position = 0; position < STATUS_POSITIONS - 1; position++) begin
+      taken_before = results_total;
+      wait_results(taken_before + 2);
+      snk_hold = 1'b1;
+      wait_core(20);
+      status_position(position);
+      if (!res_valid || results_total != taken_before + 2)
+        report_error("result 3 not waiting with res_ready low at the core reset");
+      $display("core reset at position %0d with result 3 waiting", position);
+      valid_before = valid_edges;
+      reset_before = reset_results;
+      snk_hold     = 1'b0;
+      snk_steady   = 1'b1;
+      source_ensemble(CASE_RANDOM);
+      status_in_core_reset();
+      snk_steady   = 1'b0;
+      expect_ensemble(CASE_RANDOM);
+      if (reset_results - reset_before != 1)
+        report_error($sformatf("%0d results taken in a core reset with result 3 waiting, expected 1",
+                               reset_results - reset_before));
+      if (valid_edges - valid_before != OPEN_EDGES)
+        report_error($sformatf("res_valid high at %0d edges of a core reset with result 3 waiting, expected %0d",
+                               valid_edges - valid_before, OPEN_EDGES));
+      wait_core_released();
+      check_status(0, 0, WORD_EXACT);
+      check_start_edge("reset with result 3 waiting");
     end
 
     wait_results(results_total + RESULTS);
     check_status(1, 0, WORD_EXACT);
     ring_read_scale();
     ring_idle();
+
+    // Last position of the sweep, after a whole ensemble
+    status_position(STATUS_POSITIONS - 1);
+    $display("core reset at position %0d after a whole ensemble", STATUS_POSITIONS - 1);
+    status_in_core_reset();
+    wait_core_released();
+    check_status(0, 0, WORD_EXACT);
   endtask
 
-  // Ring reset alone during loading, with a packet in flight, and during results
+  // Ring reset alone during loading, with a packet in flight, and during
+  // results. A last ring reset falls in the cycle in which a read's header
+  // leaves the block, with a second read behind it, so the header and data
+  // word still come out at the first two edges and the second read does not.
   task automatic test_ring_reset();
     load_case(CASE_RANDOM);
     start_watchdog(70000);
@@ -1207,6 +1415,16 @@ module swe_tb;
     ring_read_scale();
 
     wait_results(RESULTS);
+    check_status(1, 0, WORD_EXACT);
+
+    ring_read(NODE_TOP, ADDR_ID);
+    ring_read(NODE_TOP, ADDR_K_SPEED);
+    @(negedge ring_clk);
+    while (!(ring_out_valid && exp_due.size() == 4 && exp_due[0] == ring_edge + 1)) @(negedge ring_clk);
+    #(0.2 + 0.01 * real'(test_range(0, 300)));
+    ring_reset_pulse(RING_RESET_CYCLES);
+    wait_ring_released();
+    ring_read_scale();
     check_status(1, 0, WORD_EXACT);
   endtask
 
@@ -1386,17 +1604,18 @@ module swe_tb;
   endtask
 
   // Eight ensembles back to back carry ENSEMBLES into bit 3. The first four
-  // take results with res_ready toggled every cycle, so each result is
-  // offered in a cycle in which res_ready is low. The last four drive it at
-  // random with different duty cycles. +ensembles=N runs N ensembles with
-  // the same pattern repeated, and 128 carry the counters into bit 7.
+  // drive res_ready at random with different duty cycles, so results wait
+  // for runs of edges. The last four toggle it every cycle, so a result
+  // offered at an edge with res_ready low is taken at the next. +ensembles=N
+  // runs N ensembles with the same pattern repeated, and 128 carry the
+  // counters into bit 7.
   int          ensemble_cases [8] = '{CASE_WAVE, CASE_EDGE, CASE_RANDOM, CASE_STEPS,
                                       CASE_FAINT, CASE_RANDOM, CASE_WAVE, CASE_EDGE};
-  int          ready_percents [8] = '{0, 0, 0, 0, 50, 15, 85, 30};
+  int          ready_percents [8] = '{50, 15, 85, 30, 0, 0, 0, 0};
 
   task automatic test_ensembles();
     int     rounds = 8;
-    longint taken_low_before;
+    longint held_before;
 
     void'($value$plusargs("ensembles=%d", rounds));
     for (int c = 0; c < CASES; c++)
@@ -1415,12 +1634,11 @@ module swe_tb;
     for (int e = 0; e < rounds; e++) begin
       snk_toggle    = (ready_percents[e % 8] == 0);
       snk_ready_pct = ready_percents[e % 8];
-      taken_low_before = taken_low;
+      held_before   = results_held;
       wait_results((e + 1) * RESULTS);
-      $display("ensemble %0d: %0d results taken with res_ready low", e + 1, taken_low - taken_low_before);
-      if (snk_toggle && taken_low - taken_low_before != RESULTS)
-        report_error($sformatf("ensemble %0d: %0d of %0d results taken with res_ready low while it toggled",
-                               e + 1, taken_low - taken_low_before, RESULTS));
+      $display("ensemble %0d: %0d results held for res_ready", e + 1, results_held - held_before);
+      if (results_held == held_before)
+        report_error($sformatf("ensemble %0d: no result held for res_ready", e + 1));
     end
     snk_toggle    = 1'b0;
     snk_ready_pct = 100;
@@ -1430,16 +1648,46 @@ module swe_tb;
     check_status(rounds, 0, WORD_EXACT);
   endtask
 
-  // Core reset after an even number of writes, ring resets after odd and even
+  // Bins of a whole ensemble that must all use the reset values
+  function automatic void check_reset_bins(string what);
+    int entry;
+    for (int b = 0; b < BINS; b++) begin
+      entry = bin_entry[b];
+      if (entry < 0 || hist_k_speed[entry] != K_SPEED_RESET || hist_k_mod[entry] != K_MOD_RESET
+          || hist_floor[entry] != FLOOR_RESET)
+        report_error($sformatf("bin %0d did not use the reset values %s", b, what));
+    end
+  endfunction
+
+  // A whole ensemble from power-up with ring_rst_n held low. Then a core
+  // reset after an even number of writes, ring resets after odd and even,
+  // and a set that the bench cannot predict written to the core before a
+  // ring reset held through a core reset and a whole ensemble.
   task automatic test_config_crossing();
     int     slope_floor;
     longint event_cycle;
+    longint base;
 
     load_case(CASE_WAVE);
     slope_floor = split_floor(CASE_WAVE);
-    start_watchdog(60000);
-    initial_reset();
+    start_watchdog(160000);
+
+    // Power-up, the core released while the ring stays in reset
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    ring_abandon();
+    #(CORE_RESET_CYCLES * core_period);
+    core_rst_n = 1'b1;
+    $asserton;
+    expect_ensemble(CASE_WAVE);
+    @(negedge core_clk);
+    source_ensemble(CASE_WAVE);
+    wait_results(RESULTS);
+    check_reset_bins("with ring_rst_n low from power-up");
+    ring_safe_point();
+    ring_rst_n = 1'b1;
     wait_ring_released();
+    base = results_total;
 
     ring_write(NODE_TOP, ADDR_K_SPEED, 4321);
     ring_write_set(K_SPEED_HALF, K_MOD_OTHER, slope_floor);
@@ -1449,7 +1697,7 @@ module swe_tb;
     source_ensemble(CASE_WAVE);
     core_reset_pulse(CORE_RESET_CYCLES);
     expect_ensemble(CASE_WAVE);
-    wait_results(2 * WINDOWS);
+    wait_results(base + 2 * WINDOWS);
     if (bin_entry[0] != hist_cycle.size() - 1 || bin_entry[1] != hist_cycle.size() - 1)
       report_error("first bins after a core reset did not use the written set");
 
@@ -1458,20 +1706,39 @@ module swe_tb;
     ring_safe_point();
     ring_reset_pulse(RING_RESET_CYCLES);
     event_cycle = cycle;
-    wait_bin_after(event_cycle + SETTLE_CYCLES, RESULTS, "ring reset after odd writes");
+    wait_bin_after(event_cycle + SETTLE_CYCLES, base + RESULTS, "ring reset after odd writes");
 
     ring_write(NODE_TOP, ADDR_K_SPEED, K_SPEED_HALF);
     ring_write_set(K_SPEED_HALF, K_MOD_OTHER, slope_floor);
     ring_idle();
     event_cycle = cycle;
-    wait_bin_after(event_cycle + SETTLE_CYCLES, RESULTS, "even writes");
+    wait_bin_after(event_cycle + SETTLE_CYCLES, base + RESULTS, "even writes");
 
     ring_safe_point();
     ring_reset_pulse(RING_RESET_CYCLES);
     event_cycle = cycle;
-    wait_bin_after(event_cycle + SETTLE_CYCLES, RESULTS, "ring reset after even writes");
+    wait_bin_after(event_cycle + SETTLE_CYCLES, base + RESULTS, "ring reset after even writes");
 
-    wait_results(RESULTS);
+    wait_results(base + RESULTS);
+    check_status(1, 0, WORD_EXACT);
+
+    // Ring reset held through a core reset, after a set has reached the core
+    ring_write_set(60000, 60000, 3);
+    ring_idle();
+    wait_ring(16);
+    ring_safe_point();
+    ring_rst_n = 1'b0;
+    ring_abandon();
+    wait_ring(RING_RESET_CYCLES);
+    core_safe_point();
+    source_ensemble(CASE_WAVE);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    expect_ensemble(CASE_WAVE);
+    wait_results(base + 2 * RESULTS);
+    check_reset_bins("with ring_rst_n held low through a core reset");
+    ring_safe_point();
+    ring_rst_n = 1'b1;
+    wait_ring_released();
     check_status(1, 0, WORD_EXACT);
   endtask
 
@@ -1544,8 +1811,8 @@ module swe_tb;
       $display("%0d results not predicted for their scale set", unpredictable);
 
     total = bench_errors + port_errors;
-    $display("%s: %0d results taken (%0d with res_ready low), %0d ensembles checked, %0d ring words returned, %0d bench and %0d port errors",
-             test_name, results_total, taken_low, ensembles_done, ring_words_out, bench_errors, port_errors);
+    $display("%s: %0d results taken (%0d held for res_ready), %0d ensembles checked, %0d ring words returned, %0d bench and %0d port errors",
+             test_name, results_total, results_held, ensembles_done, ring_words_out, bench_errors, port_errors);
     if (total == 0)
       $display("BENCH PASS");
     else

@@ -70,19 +70,21 @@ module swe_tb_port_check (
   // IQ ready schedule and result stream
   // ===========================================================================
 
+  // The first two edges after core_rst_n falls follow the rules of normal
+  // operation, and both ports are low from the third.
   always @(posedge core_clk) begin
     bit taken;
+    bit open;
 
     core_edges++;
-    taken = iq_valid && iq_ready;
+    taken      = iq_valid && iq_ready;
+    reset_edge = core_rst_n ? 0 : reset_edge + 1;
+    open       = reset_edge <= CORE_OPEN_EDGES;
 
-    if (!core_rst_n) begin
-      if (state != IN_RESET)
-        reset_edge = 0;
-      reset_edge++;
-      if (state != UNARMED && reset_edge > CORE_OPEN_EDGES && iq_ready)
+    if (!open) begin
+      if (state != UNARMED && iq_ready)
         complain($sformatf("iq_ready high at edge %0d of core_rst_n low", reset_edge));
-      if (state != UNARMED && reset_edge > CORE_OPEN_EDGES && res_valid)
+      if (state != UNARMED && res_valid)
         complain($sformatf("res_valid high at edge %0d of core_rst_n low", reset_edge));
       state        = IN_RESET;
       release_edge = 0;
@@ -166,7 +168,7 @@ module swe_tb_port_check (
       endcase
     end
 
-    valid_before = res_valid && core_rst_n;
+    valid_before = res_valid && open;
     ready_before = res_ready;
     last_before  = res_last;
     data_before  = res_data;
