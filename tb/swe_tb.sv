@@ -33,7 +33,7 @@ module swe_tb;
   localparam int CLEAR_EDGE        = 5;
   localparam int STATUS_SETTLE     = 8;
   localparam int STATUS_RESET      = 72;
-  localparam int STATUS_POSITIONS  = 6;
+  localparam int SWEEP_POSITIONS   = 6;
   localparam int BURST_RESULTS     = 5;
 
   localparam int NODE_TOP          = 0;
@@ -1086,16 +1086,32 @@ module swe_tb;
   endtask
 
   // Waits for the middle of the core cycle after a ring edge whose count from
-  // the last core release is position modulo STATUS_POSITIONS. Resets at
+  // the last core release is position modulo SWEEP_POSITIONS. Resets at
   // every position cover each phase of a status transfer that repeats within
   // that many ring cycles.
   task automatic status_position(int position);
     @(negedge ring_clk);
-    while ((ring_edge + 1 - core_release_edge) % STATUS_POSITIONS != position)
+    while ((ring_edge + 1 - core_release_edge) % SWEEP_POSITIONS != position)
       @(negedge ring_clk);
     @(posedge ring_clk);
     #(0.2);
     core_safe_point();
+  endtask
+
+  // Waits for the middle of the ring cycle after a ring edge whose count from
+  // the last ring release is position modulo SWEEP_POSITIONS, for the same
+  // sweep of the scale set transfer
+  longint       ring_release_edge = 0;
+
+  always @(posedge ring_rst_n)
+    ring_release_edge = ring_edge;
+
+  task automatic ring_position(int position);
+    @(negedge ring_clk);
+    while ((ring_edge + 1 - ring_release_edge) % SWEEP_POSITIONS != position)
+      @(negedge ring_clk);
+    @(posedge ring_clk);
+    #(RING_PERIOD / 4.0);
   endtask
 
   // ===========================================================================
@@ -1333,7 +1349,7 @@ module swe_tb;
 
     // Result 3 held with res_ready low and taken at the second edge of the
     // reset, at five positions of the status sweep
-    for (int position = 0; position < STATUS_POSITIONS - 1; position++) begin
+    for (int position = 0; position < SWEEP_POSITIONS - 1; position++) begin
       taken_before = results_total;
       wait_results(taken_before + 2);
       snk_hold = 1'b1;
@@ -1367,8 +1383,8 @@ module swe_tb;
     ring_idle();
 
     // Last position of the sweep, after a whole ensemble
-    status_position(STATUS_POSITIONS - 1);
-    $display("core reset at position %0d after a whole ensemble", STATUS_POSITIONS - 1);
+    status_position(SWEEP_POSITIONS - 1);
+    $display("core reset at position %0d after a whole ensemble", SWEEP_POSITIONS - 1);
     status_in_core_reset();
     wait_core_released();
     check_status(0, 0, WORD_EXACT);
@@ -1661,8 +1677,8 @@ module swe_tb;
 
   // A whole ensemble from power-up with ring_rst_n held low. Then a core
   // reset after an even number of writes, ring resets after odd and even,
-  // and a set that the bench cannot predict written to the core before a
-  // ring reset held through a core reset and a whole ensemble.
+  // and twice a set that the bench cannot predict written to the core
+  // before a ring reset held through a core reset and a whole ensemble.
   task automatic test_config_crossing();
     int     slope_floor;
     longint event_cycle;
@@ -1670,7 +1686,7 @@ module swe_tb;
 
     load_case(CASE_WAVE);
     slope_floor = split_floor(CASE_WAVE);
-    start_watchdog(160000);
+    start_watchdog(210000);
 
     // Power-up, the core released while the ring stays in reset
     ring_rst_n = 1'b0;
@@ -1722,24 +1738,28 @@ module swe_tb;
     wait_results(base + RESULTS);
     check_status(1, 0, WORD_EXACT);
 
-    // Ring reset held through a core reset, after a set has reached the core
-    ring_write_set(60000, 60000, 3);
-    ring_idle();
-    wait_ring(16);
-    ring_safe_point();
-    ring_rst_n = 1'b0;
-    ring_abandon();
-    wait_ring(RING_RESET_CYCLES);
-    core_safe_point();
-    source_ensemble(CASE_WAVE);
-    core_reset_pulse(CORE_RESET_CYCLES);
-    expect_ensemble(CASE_WAVE);
-    wait_results(base + 2 * RESULTS);
-    check_reset_bins("with ring_rst_n held low through a core reset");
-    ring_safe_point();
-    ring_rst_n = 1'b1;
-    wait_ring_released();
-    check_status(1, 0, WORD_EXACT);
+    // Ring reset held through a core reset, after a set has reached the
+    // core. The two ring resets fall half a sweep apart.
+    for (int trial = 0; trial < 2; trial++) begin
+      ring_write_set(60000, 60000, 3);
+      ring_idle();
+      wait_ring(16);
+      ring_position(trial * SWEEP_POSITIONS / 2);
+      ring_rst_n = 1'b0;
+      ring_abandon();
+      wait_ring(RING_RESET_CYCLES);
+      core_safe_point();
+      source_ensemble(CASE_WAVE);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      expect_ensemble(CASE_WAVE);
+      wait_results(base + (trial + 2) * RESULTS);
+      check_reset_bins($sformatf("with ring_rst_n held low through a core reset, position %0d",
+                                 trial * SWEEP_POSITIONS / 2));
+      ring_safe_point();
+      ring_rst_n = 1'b1;
+      wait_ring_released();
+      check_status(1, 0, WORD_EXACT);
+    end
   endtask
 
   // Each reset at every core cycle of a transfer from the ring to the core
