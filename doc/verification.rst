@@ -27,25 +27,30 @@ resets                     ``swe_tb.sv``             pins changed between edges 
 IQ source                  ``swe_tb.sv``             beats of ``NAME.iq.hex`` in stream order, ``iq_first`` on
                                                      beat 0 only, optional random bubbles, random data and
                                                      ``iq_first`` while ``iq_valid`` is low
-result sink                ``swe_tb.sv``             takes a result at every edge with ``res_valid`` high and
-                                                     compares them in order; ``res_ready`` high, random,
-                                                     toggled every cycle or held low
+result sink                ``swe_tb.sv``             takes a result at every edge with ``res_valid`` and
+                                                     ``res_ready`` high and compares them in order;
+                                                     ``res_ready`` high, random, toggled every cycle or held low
 ring driver and monitor    ``swe_tb.sv``             packets back to back or with random gaps, a model of every
                                                      register, each returned word checked at its due edge
-port checker               ``swe_tb_port_check.sv``  ``iq_ready`` schedule, reset rules, ready latency of the
-                                                     result stream, unknown control outputs
+pin-fall monitor           ``swe_tb.sv``             ``iq_ready``, ``res_valid`` and ``ring_out_valid`` from
+                                                     the fall of their reset pin to the next edge of their clock
+port checker               ``swe_tb_port_check.sv``  ``iq_ready`` schedule, reset rules, results held until
+                                                     taken, unknown control outputs
 watchdog                   ``swe_tb.sv``             ends a run with ``BENCH FAIL`` after a limit set for each
                                                      run
 =========================  ========================  ==========================================================
 
 A run is chosen with ``+test=NAME``. ``+seed=N`` (1 by default) changes the
 random choices, and ``+ring_phase_ns=T`` overrides the ring clock's phase.
-Every run begins by asserting both resets between clock edges, for 24
-``core_clk`` cycles and 9 ``ring_clk`` cycles. The sink and the ring monitor
-judge nothing before that reset, and the design's assertions are turned on
-when it ends, so a run may start from random register and memory values
-(``+verilator+rand+reset+2``). A run ends with ``BENCH PASS`` when no
-check failed, and otherwise with ``BENCH FAIL`` and the number of errors.
+Every run except ``config_crossing`` begins by asserting both resets
+between clock edges, for 24 ``core_clk`` cycles and 9 ``ring_clk`` cycles.
+``config_crossing`` holds both pins low from time 0 and releases
+``core_rst_n`` alone after 16 cycles. The sink, the ring monitor and the
+pin-fall monitor judge nothing before the third edge of that first reset,
+and the design's assertions are turned on when it ends, so a run may start
+from random register and memory values (``+verilator+rand+reset+2``). A
+run ends with ``BENCH PASS`` when no check failed, and otherwise with
+``BENCH FAIL`` and the number of errors.
 The first twelve result mismatches are printed with their index, the
 expected value and the value received. The bench writes no files, uses no
 DPI and overrides no parameters.
@@ -97,8 +102,14 @@ first reset has been seen.
 
    * - Check
      - Rule
-   * - ``iq_ready`` and ``res_valid`` low at every ``core_clk`` edge
-       while ``core_rst_n`` is low, also at the first edge after it falls
+   * - ``iq_ready``, ``res_valid`` and ``ring_out_valid`` unchanged from
+       the fall of their reset pin to the next rising edge of their clock
+       (edge 1)
+     - specification 6.2, interface description 3.2, 5
+   * - at edges 1 and 2 after ``core_rst_n`` falls, ``iq_ready`` and
+       ``res_valid`` follow the rules of normal operation, and a result
+       transferred there is taken and compared; both low from edge 3 for
+       as long as ``core_rst_n`` is low
      - specification 6.2, interface description 3.2
    * - ``iq_ready`` low at edges 1 to 7 after ``core_rst_n`` rises, and
        high at edge 8
@@ -114,9 +125,10 @@ first reset has been seen.
    * - ``iq_ready`` low from the cycle after beat 24,576 for at least
        12,288 cycles
      - specification 4.1, 9
-   * - ``res_valid`` high at an edge only if ``res_ready`` was high at the
-       edge before; every edge with ``res_valid`` high transfers one result,
-       also the first edge with ``res_ready`` low
+   * - a result is transferred at an edge with ``res_valid`` and
+       ``res_ready`` high; after an edge with ``res_valid`` high and
+       ``res_ready`` low, ``res_valid`` stays high and ``res_last`` and
+       ``res_data`` keep their values
      - interface description 3.2
    * - every result equal to the expected one, in order, 600 for an
        ensemble, ``res_last`` on result 600 only, none unexpected
@@ -125,8 +137,9 @@ first reset has been seen.
        after the ring took it, with the header and data of the
        specification's section 5
      - interface description 4.2, specification 5.1
-   * - no ring word out while ``ring_rst_n`` is low, except at its first
-       edge; no ring word out that was not due
+   * - the words due at edges 1 and 2 after ``ring_rst_n`` falls
+       returned as usual; no ring word out from edge 3 for as long as
+       ``ring_rst_n`` is low; no ring word out that was not due
      - interface description 5
    * - ``iq_ready``, ``res_valid`` and ``ring_out_valid`` known after
        reset, and ``res_last`` and ``res_data`` known while ``res_valid``
@@ -138,41 +151,65 @@ A ring word is accepted by the bench's model only from edge 6 after
 come back. When a run checks status counters, it reads them at least ten
 ring cycles after the count settled and expects the exact value.
 
-The checks of the result stream were each seen to fail on a faulty copy of
-``top_res_out.sv``, built with the bench of ``make bench`` and run at seed
-1. The table lists the copies.
+The checks of the result port, of the ports at a reset pin's fall and of
+the two crossings were each seen to fail on the top RTL of commit 42a7940.
+There ``res_valid`` is offered for one cycle after a cycle of
+``res_ready`` high, the three port signals fall with the reset
+synchronizer's output, and each crossing stops while its sending side is in
+reset. The runs were made with ``signoff run signoff/swe_top.toml --only
+design,bench -j 8`` on a copy of the worktree holding that RTL in
+``rtl/top``. The table gives the first error line of each check.
+``workload``, ``restart`` and ``faint`` pass on that RTL, and every run
+passes on the current one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 20 46
+   :widths: 30 16 54
 
-   * - Copy of ``top_res_out.sv``
+   * - Check
      - Run
-     - Outcome
-   * - the previous revision, which holds ``res_valid`` until
-       ``res_ready`` is high
-     - ``stalls``, ``ensembles``
-     - both fail, "res_valid high although res_ready was low in the
-       previous cycle" (19,420 and 3,312 port errors) and result
-       mismatches; 201 of 600 results taken with ``res_ready`` low in the
-       first toggled ensemble. ``workload`` passes, its sink being always
-       ready.
-   * - a new result loaded only into an empty port register
+     - First error on 42a7940
+   * - result held until taken, sink at random
+     - ``ensembles``
+     - "res_valid fell before its result was taken" in ensemble 1 (50 %),
+       then "result 0 of wave (bin 0 window 0): expected ff010d0bb8 got
+       ff010d0bb6"; the run ends on its watchdog. ``edge`` fails the same
+       way.
+   * - five results at consecutive edges after a long hold
      - ``stalls``
-     - fails, "no result at edge 2 after res_ready rose, with the queue
-       full"
-   * - ``held`` reset to 1
+     - "0 results at consecutive edges after res_ready rose, expected 5"
+   * - reset values with ``ring_rst_n`` low from power-up
+     - ``config_crossing``
+     - "result 0 of wave (bin 0 window 0): expected ff010d0bb8 got
+       ff00000000", and 20 of 24 bins "did not use the reset values with
+       ring_rst_n low from power-up"
+   * - reset values with ``ring_rst_n`` held low through a core reset
+     - ``config_crossing``
+     - "bin 0 did not use the reset values with ring_rst_n held low through
+       a core reset, position 0", 20 of 24 bins; position 3 passes. Seeds
+       2 to 4 give the same.
+   * - status 0 during a long core reset
      - ``core_reset``
-     - fails, "res_valid high at edge 8 after core reset", an unexpected
-       result and mismatches
-   * - ``res_valid`` without the reset gate (``assign res_valid =
-       offered;``)
+     - "ring packet 0008 returned 0002, expected 0000" for all 14 RESULTS
+       reads of the reset at position 1; the other positions and the four
+       resets before them pass. Seeds 2 to 8 give the same.
+   * - ports unchanged from the pin's fall to the next edge
+     - ``core_reset``, ``ring_reset``
+     - "iq_ready changed 0.000 ns after core_rst_n fell, 0.243 ns before
+       the next edge", "res_valid changed 0.000 ns after core_rst_n fell,
+       0.622 ns before the next edge" and "ring_out_valid changed 0.000 ns
+       after ring_rst_n fell, 2.120 ns before the next edge".
+       ``both_resets``, ``ring_regs`` and ``reset_in_transfer`` fail on
+       ``iq_ready`` too.
+   * - normal rules at edges 1 and 2 of a reset
+     - ``core_reset``, ``ring_reset``
+     - "iq_ready 0 after beat 1038, expected 1", "0 results taken in a
+       core reset at -0.70 cycles from result 3, expected 1", "ring word
+       of packet 0000 missing, due 19 edges after it was taken"
+   * - result waiting with ``res_ready`` low at a core reset
      - ``core_reset``
-     - fails, "res_valid high while core_rst_n is low" once for each of
-       the resets 4.4, 0.7 and 0.05 cycles before result 3 is due, and
-       "res_valid high at 1 edges from a core reset at -4.40 cycles from
-       result 3 to the end of the next load" for the same three. The reset
-       just after result 3 passes.
+     - "result 3 not waiting with res_ready low at the core reset", then
+       "0 results taken in a core reset with result 3 waiting, expected 1"
 
 The count of results before each reset of ``core_reset`` was seen to fail
 with the sink ready at 50 % in a copy of the bench, because the results
@@ -215,15 +252,12 @@ The table lists the runs in the order of the sign-off configurations. The
 top and the slice list the same twelve runs, and the slice's sign-off
 judges the slice under test at ``dut.u_slice0`` through them. The core
 cycles and CPU seconds were measured on the RTL at 0.888 ns, one run at a
-time, with the bench that ``make bench`` built into
-``build/signoff/top_bench``. The twelve runs take 29.3 s together, of which
-``ensembles`` takes 8.9 s, against the 40 s that sign-off allows for all
-runs. With the four resets in the results, ``core_reset`` takes 3.8 s
-instead of 2.2 s, and in ``make bench`` the runs took 31.0 s at the top
-and 33.2 s at the slice. These times come from a host shared with layout
-runs (load average about 7 on 15 cores). The same eleven runs took 8.5 s together on the host
-of the earlier figures, and about 2.4 times as long on this one. The runs
-marked "random start" carry ``+verilator+rand+reset+2``.
+time, by the commands that ``signoff run signoff/swe_top.toml --only
+design,bench -j 8 --out build/signoff/top_bench`` left beside its logs, on
+a host shared with other jobs (load average about 9 on 15 cores). The
+twelve runs take 19.8 s together, of which ``ensembles`` takes 4.2 s and
+``core_reset`` 3.1 s, against the 40 s that sign-off allows for all runs.
+The runs marked "random start" carry ``+verilator+rand+reset+2``.
 
 .. list-table::
    :header-rows: 1
@@ -240,27 +274,28 @@ marked "random start" carry ``+verilator+rand+reset+2``.
      - 1,200 results; ``FIGURE push_cycles N``, the cycles between the two
        start beats, fails above 43,500; status counters
      - specification 4.1, 4.5, 9; an ensemble right after a correlation
-     - 87,000, 2.5 s
+     - 87,000, 1.3 s
    * - ``stalls``
      - ``wave`` with 25 % bubbles and 60 % random ``res_ready``;
        ``res_ready`` held low for 20,000 cycles from the end of loading,
        then high for eight cycles; the start beat of ``edge`` offered from
        then on; RESULTS read throughout
      - results exact and complete, so no beat was taken while the slices
-       still read the ensemble; the three results held by the full queue
-       at the three edges after the first edge with ``res_ready`` high;
-       each RESULTS read within the counts of the last eight ring cycles
+       still read the ensemble; a result at each of the five edges from
+       the first edge with ``res_ready`` high, four held by the block and
+       one by the regression, and none at the sixth; each RESULTS read
+       within the counts of the last eight ring cycles
      - interface description 3.1, 3.2 (throughput after a hold), 3.3, 5
        (``res_ready`` low during correlation, ``iq_valid`` while the
        slices correlate, read of a counter while it counts)
-     - 71,000, 2.3 s
+     - 71,000, 1.4 s
    * - ``edge``
      - ``edge`` then ``steps``, with 5 % bubbles and 90 % random
        ``res_ready``
      - results exact; status counters
      - specification 3.4, 3.6, 3.8, 4.4; exact phase codes next to the
        clamps
-     - 90,000, 2.1 s
+     - 90,000, 1.4 s
    * - ``restart``
      - 800 beats without ``iq_first`` while waiting; four rounds, each a
        partial load restarted with no gap after a beat of lines 1 to 3 at
@@ -274,46 +309,65 @@ marked "random start" carry ``+verilator+rand+reset+2``.
      - specification 3.10, 4.1; interface description 5 (``iq_first``
        inside an ensemble, beat without ``iq_first`` while waiting); a
        completed bin in each stage of the front end at some restart
-     - 187,000, 4.5 s
+     - 187,000, 3.0 s
    * - ``core_reset``
      - random start; the other set written in three writes; core reset at
-       minimum length at a random beat from 500 to 3,000; then four
-       ensembles of ``random``, each ended by a core reset at minimum
-       length after its second result, sink always ready. The reset is
-       placed against the edge at which result 3 is due, predicted from
-       the spacing of results 1 and 2 (nine cycles): 0.1 cycle after it,
-       and 4.4, 0.7 and 0.05 cycles before it. The next start beat is
-       offered during each reset.
-     - exactly three results taken before the first of these resets and
-       two before the others; no edge with ``res_valid`` high from the
-       pin's fall to the end of the next load; start beat taken at edge 8
-       after each reset; scale registers read back after each reset;
-       status counters 0 after each reset; RESULTS = 600 and ENSEMBLES = 1
-       after the final ensemble, which is exact with the other set
+       minimum length at a random beat from 500 to 3,000, in a cycle with
+       ``iq_ready`` high; then nine ensembles of ``random``, each ended
+       after its second result by a core reset of 72 ring cycles. In the
+       first four the sink is always ready, and the reset is placed
+       against the edge at which result 3 is due, predicted from the
+       spacing of results 1 and 2 (nine cycles): 0.1 cycle after it, and
+       4.4, 0.7 and 0.05 cycles before it. In the other five, result 3
+       waits with ``res_ready`` low, which rises at edge 1 of the reset.
+       A last ensemble is taken whole and followed by the same long
+       reset. These six resets fall in the core cycle after a ring edge
+       whose count from the last core release is 0 to 5 modulo six, and
+       every long reset releases ``core_rst_n`` 0.1 ns after a falling
+       edge of ``ring_clk``. The next start beat is offered during each
+       reset.
+     - exactly three results taken before the first placed reset and two
+       before the others; result 3 taken at edge 1 of the resets 0.7 and
+       0.05 cycles before it is due, at edge 2 of the resets with it
+       waiting, and in no other reset; from the pin's fall to the end of
+       the next load, ``res_valid`` high at exactly those edges and at
+       edge 1 of the resets with result 3 waiting; start beat taken at edge 8
+       after each reset; in every long reset RESULTS and ENSEMBLES read
+       back to back, each 0 once its data word reaches node 0 eight ring
+       cycles or more after core edge 5 of the reset; scale registers
+       read back and status counters 0 after the resets; RESULTS = 600
+       and ENSEMBLES = 1 after the whole ensemble, which is exact with the
+       other set
      - specification 5.2, 6.2; interface description 3.2 (``res_valid``
-       in the cycle of a core reset), 5 (core reset during a transfer);
-       core reset after an odd number of writes
-     - 171,000, 3.8 s
+       and ``iq_ready`` in the first cycles of a core reset), 5 (core
+       reset during a transfer, status during a core reset); core reset
+       after an odd number of writes
+     - 336,000, 3.1 s
    * - ``ring_reset``
      - random start; ``random``; the other set written during loading,
        then a ring reset at minimum length with three packets in flight; a
        packet at release edges 4 and 5 and one at edges 6 and 7; a second
-       ring reset after 100 results
+       ring reset after 100 results; after the ensemble, a third in the
+       cycle in which the header of a read leaves the block, with a second
+       read behind it
      - packets in flight and the early packet never return; the packet at
        edge 6 returns the reset value; results exact at the reset values;
-       RESULTS still counting after the ring reset
+       RESULTS still counting after the ring reset; the header and data
+       word of the cut read returned at edges 1 and 2 of the third reset,
+       the second read not
      - specification 5.2, 6.2; interface description 4.1, 5 (ring reset
-       during a packet and during a transfer)
-     - 44,000, 1.1 s
+       during a packet, during a returning packet and during a transfer)
+     - 45,000, 0.8 s
    * - ``both_resets``
      - random start; ``random`` with bubbles, back-pressure and random ring
        traffic to every node, to listed and unlisted addresses; both resets
        together at minimum length at a random beat from 500 to 12,000;
        ``edge`` offered during the resets
-     - start beat at edge 8; ring read at edge 6 returns the reset values;
-       status counters 0; ``edge`` exact
+     - start beat at edge 8; words due at edges 1 and 2 of the ring reset
+       returned; ring read at edge 6 returns the reset values; status
+       counters 0; ``edge`` exact
      - specification 6.2; resets together from a random state
-     - 46,000, 1.5 s
+     - 46,000, 0.7 s
    * - ``ring_regs``
      - random start; every register of nodes 0 to 8, patterns 0x0000,
        0xFFFF, 0xA5C3 and 0x5A3C; consecutive writes; read-only and unlisted
@@ -326,15 +380,25 @@ marked "random start" carry ``+verilator+rand+reset+2``.
        consecutive packets)
      - 9,000, 0.1 s
    * - ``config_crossing``
-     - the other set written in four writes, then a core reset; ``wave``;
-       after bin 1, three writes and a ring reset; once a bin has used the
-       reset values, four writes; once a bin has used them, a ring reset
-     - the bins use the other set, the reset values, the other set and the
-       reset values in turn, each within the allowance of section 4
+     - both pins low from time 0, ``core_rst_n`` released after 16 cycles
+       and ``ring_rst_n`` held low through a whole ensemble of ``wave``;
+       then the other set written in four writes, a core reset and
+       ``wave``; after bin 1, three writes and a ring reset; once a bin
+       has used the reset values, four writes; once a bin has used them, a
+       ring reset; last, twice, K_SPEED, K_MOD and SLOPE_FLOOR written as
+       60,000, 60,000 and 3 and given 16 ring cycles to reach the core,
+       then ``ring_rst_n`` pulled low 2 ns after a ring edge whose count
+       from the last ring release is 0, then 3, modulo six, a core reset
+       at minimum length 8 ring cycles after that, and a whole ensemble of
+       ``wave`` before ``ring_rst_n`` rises
+     - every bin of the three ensembles with the ring in reset uses the
+       reset values; in the second ensemble the bins use the other set,
+       the reset values, the other set and the reset values in turn, each
+       within the allowance of section 4; status counters
      - specification 5.2; interface description 4.2, 5 (ring write while
-       the core uses a register); each reset after odd and even write
-       counts
-     - 44,000, 1.2 s
+       the core uses a register, core reset while the ring is in reset);
+       each reset after odd and even write counts
+     - 177,000, 2.1 s
    * - ``reset_in_transfer``
      - random start; 90 ring resets at minimum length, 0 to 89 core cycles
        after the data word of a K_SPEED write; 90 core resets at minimum
@@ -345,25 +409,26 @@ marked "random start" carry ``+verilator+rand+reset+2``.
        uses the other set
      - interface description 5 (ring reset and core reset during a
        transfer to the core); specification 6.2
-     - 87,000, 1.6 s
+     - 87,000, 0.8 s
    * - ``faint``
      - K_MOD 0x9AC3 written; ``faint``, source always valid, sink always
        ready
      - results exact, every bin with K_MOD 0x9AC3; status counters
      - specification 3.4, 3.6, 3.8, 4.4; one displacement code reaching
        the results; the modulus multiplier's digit patterns
-     - 45,000, 1.1 s
+     - 45,000, 0.8 s
    * - ``ensembles``
      - ``wave``, ``edge``, ``random``, ``steps``, ``faint``, ``random``,
        ``wave`` and ``edge``, back to back, source always valid;
-       ``res_ready`` toggled every cycle for the first four ensembles and
-       random at 50, 15, 85 and 30 % for the others
-     - 4,800 results exact; all 600 results of each of the first four
-       taken at an edge with ``res_ready`` low; ENSEMBLES = 8 at the top
-       and at every slice, RESULTS = 4,800
-     - interface description 3.2 (ready latency, the result after
-       ``res_ready`` falls), 4.1 (bit 3 of every ENSEMBLES counter)
-     - 346,000, 8.9 s
+       ``res_ready`` random at 50, 15, 85 and 30 % for the first four
+       ensembles and toggled every cycle for the others
+     - 4,800 results exact; results held for ``res_ready`` in every
+       ensemble, and none for more than one edge while ``res_ready``
+       toggles; ENSEMBLES = 8 at the top and at every slice, RESULTS =
+       4,800
+     - interface description 3.2 (results held until taken), 4.1 (bit 3
+       of every ENSEMBLES counter)
+     - 346,000, 4.2 s
 
 6 Readings of the interface description
 =======================================
@@ -376,11 +441,14 @@ Detail                                           Reading taken by the bench
 ===============================================  ===================================================
 the 19th edge of the ring latency                a word taken at edge E is sampled on ``ring_out`` at
                                                  edge E + 19, one edge per register of the 19
-``ring_out`` at the start of a ring reset        a word launched before the pin fell may be sampled
-                                                 at the first edge; nothing after that
+``ring_out`` at the start of a ring reset        the words due at edges 1 and 2 after the pin falls,
+                                                 as in normal operation; nothing from edge 3
 data word of a write                             returned unchanged, also for a write that sets error
 status counters after a ring reset               0 or the current value; the current value once
                                                  counting has gone on for eight ring cycles
+status counters during a core reset              cleared at core edge 5 after ``core_rst_n`` falls;
+                                                 0 in a read whose data word reaches node 0 eight
+                                                 ring cycles or more after that edge
 ``iq_ready`` after a correlation                 may rise at any time from 12,288 cycles after beat
                                                  24,576; rising too early is caught by the results
 ``res_valid`` after a core reset                 low at edges 1 to 8 after ``core_rst_n`` rises, because
@@ -389,12 +457,15 @@ status counters after a ring reset               0 or the current value; the cur
 width of the scale registers                     16 bits
 ===============================================  ===================================================
 
-The interface description (section 3.2) states that ``res_valid`` falls in
-the cycle in which ``core_rst_n`` falls, so the bench needs no reading for
-that cycle. The result queue is reset four cycles later
-through the reset pipeline, and only the gate at the port keeps a result
-offered in those cycles off the pins. ``core_reset`` places four resets
-around the edge at which a result is due (section 5).
+``iq_ready``, ``res_valid`` and ``ring_out_valid`` are each closed by a
+register of their own clock. Counting as edge 1 the first rising edge after
+the reset pin falls, a port keeps its value until edge 1, may change there
+as in normal operation, and is low from edge 2, so a sink that samples at
+edge 2 may still see it high. The bench takes a result transferred at edge
+1 or 2 and checks the ring words due there. The logic behind the ports is
+reset at core edge 5 and ring edge 4. ``core_reset`` places four resets
+around the edge at which a result is due and five with a result waiting
+(section 5).
 
 7 Not covered
 =============
@@ -413,10 +484,13 @@ it to 128, and ``restart`` takes RESTARTS to 5, so bits 4 to 6 and 8 to
 15 of ENSEMBLES and bits 3 to 15 of RESTARTS are read only as 0. RESULTS wraps
 once in the long run. That
 ``res_valid``, ``res_last`` and ``res_data`` come from registers cannot be
-seen in a zero-delay simulation and is left to the timing checks. So is
-the path from ``core_rst_n`` through the synchronizer's clear and the gate
-to ``res_valid``. The resets 0.7 and 0.05 cycles before a result's edge
-are judged with zero delay only.
+seen in a zero-delay simulation and is left to the timing checks, except
+that the bench sees any change of a port between the fall of its reset pin
+and the next edge. The resets 0.7 and 0.05 cycles before a result's edge
+are judged with zero delay only. The six placed resets of ``core_reset``
+cover a status transfer that repeats within six ring cycles, and the two
+of ``config_crossing`` a scale set request that holds each level for three
+ring cycles. Other periods would leave some phases unchecked.
 
 8 Mutant survivors
 ==================
