@@ -41,8 +41,25 @@ block's port registers, and the block's timing views carry that insertion
 delay.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and are
-synchronized inside the block. Their minimum lengths are given in the
-specification, section 6.2.
+synchronized inside the block, so either may fall at any time and each
+domain may be reset alone. The block closes its handshake outputs on edges
+of their own clock. A beat or a result can still be transferred at the
+first two ``core_clk`` edges that find ``core_rst_n`` low, and ``iq_ready``
+and ``res_valid`` are low from the third. In the same way ``ring_out_valid``
+is low from the third ``ring_clk`` edge that finds ``ring_rst_n`` low, so
+the ports change only on clock edges around a reset. Note that ``res_valid``
+can fall at a core reset while a result is offered and not yet taken. That
+result is withdrawn and not offered again, and the next ensemble must be
+sent from its first beat, with ``iq_first``.
+
+After release, the first beat can be taken at the eighth ``core_clk`` edge
+and the first ring packet must begin at the sixth ``ring_clk`` edge, counted
+from the first edge that finds the pin high. A ring reset restores the scale
+registers, which then reach the core, so software that uses other values
+must write them again after every ring reset. A core reset keeps them. The
+minimum reset lengths and the edges are given in the specification, section
+6.2, and the outcome of a reset during a transfer in the interface
+description, section 5.
 
 In scan test, ``scan_mode`` and ``scan_en`` are held high and both clocks
 run at 200 MHz. The chains, their lengths and the chain order are given in

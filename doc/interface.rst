@@ -24,8 +24,8 @@ iq_valid           in        1        core_clk   south     beat offered
 iq_first           in        1        core_clk   south     first beat of an ensemble
 iq_data            in        256      core_clk   south     eight IQ samples, lane k under slice k
 iq_ready           out       1        core_clk   south     beat accepted when high with iq_valid
-res_valid          out       1        core_clk   north     result transferred in this cycle
-res_ready          in        1        core_clk   north     permission for a result in the next cycle
+res_valid          out       1        core_clk   north     result offered, held until taken
+res_ready          in        1        core_clk   north     result taken when high with res_valid
 res_last           out       1        core_clk   north     last result of an ensemble
 res_data           out       40       core_clk   north     {quality, modulus, speed}
 ring_in_valid      in        1        ring_clk   west      ring word in
@@ -86,75 +86,80 @@ and 4.1 of the specification.
 3.2 Result stream
 -----------------
 
-The result stream has a ready latency of one cycle. Edge n is a rising edge
-of ``core_clk``, and a signal's value at edge n is the value that a register
+The result stream is a valid/ready stream. Edge n is a rising edge of
+``core_clk``, and a signal's value at edge n is the value that a register
 samples there.
 
 =============  ===  =====  ===============================================================
 Port           Dir  Width  Meaning
 =============  ===  =====  ===============================================================
-res_ready      in   1      sampled at every edge; high at edge n permits one result at
-                           edge n+1
-res_valid      out  1      high at an edge: one result is transferred at that edge
+res_valid      out  1      a result is offered, and it stays offered until it is taken
+res_ready      in   1      the sink takes the offered result at an edge at which both
+                           ``res_valid`` and ``res_ready`` are high
 res_last       out  1      with the result: last result of an ensemble
 res_data       out  40     with the result: ``{quality, modulus, speed}``
 =============  ===  =====  ===============================================================
 
-Rule:
+Rules:
 
-* ``res_valid`` is high at edge n+1 only if ``res_ready`` is high at edge n.
-  The block samples ``res_ready`` into a port register at every edge, and it
-  drives ``res_valid`` high only in a cycle in which that register is 1.
-* Every edge at which ``res_valid`` is high transfers exactly one result,
-  ``res_data`` and ``res_last`` sampled at the same edge. There is no stall:
-  ``res_valid`` is a strobe of one cycle a result, the sink takes every
-  result that is offered, and a result is never offered twice.
-* ``res_ready`` high is a permission, not a request: the block offers
-  nothing at edge n+1 if it holds no result.
+* A result is transferred at every edge at which ``res_valid`` and
+  ``res_ready`` are both high, with ``res_data`` and ``res_last`` sampled at
+  the same edge.
+* Once ``res_valid`` is high, it stays high and ``res_data`` and
+  ``res_last`` stay unchanged up to and including the edge at which the
+  result is transferred. A core reset that closes the port is the one
+  exception.
+* ``res_ready`` may be high while ``res_valid`` is low, and it may be low
+  for any number of cycles. No result is lost, and none is offered twice.
 * ``res_data`` and ``res_last`` are defined only at edges at which
   ``res_valid`` is high.
-* ``res_last`` and ``res_data`` are driven from registers, and ``res_valid``
-  from a register gated by the core reset synchronizer's output.
+* ``res_valid``, ``res_last`` and ``res_data`` are driven from registers
+  and never depend on ``res_ready`` in the same cycle, so the sink may
+  derive ``res_ready`` from ``res_valid``.
+* ``res_ready`` reaches only three enables: those of the port register,
+  the skid register and the register that counts transfers. It is kept off
+  the result queue, so that its path fits the port budget of 355 ps.
 
-One result after ``res_ready`` falls: a sink that lowers ``res_ready`` must
-still take the result offered at the first edge at which ``res_ready`` is
-low, because that result was permitted by the edge before. ``res_valid`` is
-then low from the second edge with ``res_ready`` low up to and including
-the first edge with ``res_ready`` high again. A sink therefore lowers
-``res_ready`` while it still has room for one result.
-
-Reset: the port register of ``res_ready`` is cleared by the core reset.
-``res_valid`` falls in the cycle in which ``core_rst_n`` falls, because the
-reset synchronizer's output gates it, so no result is transferred once a
-core reset has begun. It stays low while the core logic is in reset and at
-the first edge after it leaves reset, whatever ``res_ready`` does, and the first result can
-be offered only at an edge that follows an edge with ``res_ready`` high
-after the reset.
+Reset: ``res_valid`` is gated by a register of ``core_clk`` that samples
+the first stage of the core reset pipeline, so it changes only on clock
+edges. Counting as edge 1 the first ``core_clk`` edge that finds
+``core_rst_n`` low, a result can still be transferred at edges 1 and 2, and
+``res_valid`` is low at every edge from edge 3 until the core leaves reset
+(specification, section 6.2). A result that is offered and not taken by
+edge 2 is withdrawn, together with the rest of its ensemble. The first
+result after the reset belongs to the next ensemble.
 
 Throughput: with ``res_ready`` held high, one result can be transferred at
-every edge, as fast as results are produced (at most one per regression
-slot of nine cycles). With ``res_ready`` low the output queue and its port
-register hold three results, about 27 cycles, before the regression waits;
-``res_ready`` may stay low for any number of cycles, and no result is lost
+every edge, as fast as the regression produces them (at most one per slot
+of nine cycles). The output stage holds four results: two in the result
+queue, one in a skid register and one in the port register. When
+``res_ready`` stays low, the regression finishes one more result and waits
+with it, so the block holds five results in all, about 45 cycles of
+production. After a long stall the five are transferred at five
+consecutive edges once ``res_ready`` is high, and processing then resumes
 (section 5).
 
-The counters RESULTS and ENSEMBLES count transfers: edges with ``res_valid``
-high, and those with ``res_last`` high as well. They follow the transfer one
-cycle late.
+The counters RESULTS and ENSEMBLES count transfers: edges at which
+``res_valid`` and ``res_ready`` are both high, and for ENSEMBLES
+``res_last`` as well. Each counter takes its new value at the edge after
+the transfer.
 
-Example, with results R0 to R4 waiting and ``res_ready`` low at edge 0:
+The example starts after a long stall, with results R0 to R4 held in the
+block.
 
-===============  ====  ====  ====  ====  ====  ====  ====  ====
-Edge             1     2     3     4     5     6     7     8
-===============  ====  ====  ====  ====  ====  ====  ====  ====
-``res_ready``    1     1     1     0     0     1     1     0
-``res_valid``    0     1     1     1     0     0     1     1
-``res_data``     x     R0    R1    R2    x     x     R3    R4
-===============  ====  ====  ====  ====  ====  ====  ====  ====
+===============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Edge             1     2     3     4     5     6     7     8     9
+===============  ====  ====  ====  ====  ====  ====  ====  ====  ====
+``res_ready``    0     1     1     0     0     1     1     1     1
+``res_valid``    1     1     1     1     1     1     1     1     0
+``res_data``     R0    R0    R1    R2    R2    R2    R3    R4    x
+transfer         none  R0    R1    none  none  R2    R3    R4    none
+===============  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-R2 at edge 4 and R4 at edge 8 are the results after ``res_ready`` falls,
-and the sink takes both. No result is offered at edges 5 and 6, and R3
-follows the high ``res_ready`` of edge 6.
+R0 waits at edge 1 and is taken at edge 2. R2 is offered from edge 4 and
+stays on the port while ``res_ready`` is low, until it is taken at edge 6.
+R4, the result that the regression held, follows R3 at the next edge, and
+at edge 9 the block has no result to offer.
 
 3.3 Delay stream (slice)
 ------------------------
@@ -221,19 +226,29 @@ resource.
 ==========================================================  ===============================================================
 Case                                                        Outcome
 ==========================================================  ===============================================================
-ring write to a scale register while the core uses it       the core keeps its copy until the bin ends; each bin uses
-                                                            one complete set, the old one or the new one (order free)
+ring write to a scale register while the core uses it       each bin uses the complete set that the core held when the
+                                                            bin started, the old one or the new one (order free)
 two writes to one register in consecutive packets           the later one stands
 read of a status counter while it counts                    the value of some cycle in the last eight ring cycles
-``iq_first`` on a beat inside an ensemble                   the ensemble restarts at beat 0 of frame 0; the old one gives
-                                                            no results; every slice's RESTARTS counts one
+``iq_first`` on a beat inside an ensemble                   the ensemble restarts at beat 0 of frame 0, the old one gives
+                                                            no results, and every slice's RESTARTS counts one
 beat without ``iq_first`` while waiting for a start         taken and dropped
 ``iq_valid`` while the slices correlate                     not taken, ``iq_ready`` is low
-``res_ready`` low during correlation                        results wait; the slices' correlators then wait; no result
-                                                            is lost or repeated, and the push takes longer
-core reset during a transfer                                the beat or result of that cycle is not taken; the ensemble
+``res_ready`` low during correlation                        the offered result stays on the port, the block holds five
+                                                            results and then the slices' correlators wait. No result is
+                                                            lost or repeated, and the push takes longer
+core reset during a transfer                                a beat or a result can still be transferred at the first two
+                                                            ``core_clk`` edges that find ``core_rst_n`` low and none
+                                                            from the third (specification, section 6.2). The ensemble
                                                             is abandoned and results restart with the next ensemble
-ring reset during a packet                                  the packet is lost; ``ring_out`` carries nothing of it
-ring reset during a transfer to the core                    the core ends with the reset values
-core reset during a transfer to the core                    the core takes the whole set again after its reset
+ring reset during a packet                                  the packet is lost. Words taken at the first three
+                                                            ``ring_clk`` edges that find ``ring_rst_n`` low never come
+                                                            out, and later words are dropped. ``ring_out_valid`` is low
+                                                            from the third such edge, so a packet whose header leaves
+                                                            ``ring_out`` at the second loses its data word
+ring reset during a transfer to the core                    the core ends with the reset values, which the next transfer
+                                                            hands over whatever the length of the ring reset
+core reset during a transfer to the core                    the core copies nothing while in reset and takes the ring's
+                                                            current set with the first transfer after it, whether or
+                                                            not the ring is in reset
 ==========================================================  ===============================================================

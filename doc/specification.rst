@@ -398,13 +398,21 @@ frame period of 100 us these are mm/s and 0.1 kPa at a density of 1 g/cm3.
 
 A result is ``{quality[7:0], modulus[15:0], speed[15:0]}``. An ensemble gives
 600, in the order bin 0 window 0 to 24, then bin 1, and so on. ``res_last``
-marks the last. The stream has a ready latency of one cycle: ``res_ready``
-is registered at the port, ``res_valid`` is high in a cycle only if
-``res_ready`` was high in the cycle before, and every cycle with
-``res_valid`` high transfers one result, which the sink always takes
-(interface description, section 3.2). When ``res_ready`` is held low the
-results wait in the output queue, the regression stops, the delay chain
-fills and the slices' correlators wait. Nothing is lost.
+marks the last. The stream is a plain valid/ready stream. A result is
+transferred at an edge at which ``res_valid`` and ``res_ready`` are both
+high, and an offered result stays on the port, unchanged, until it is taken
+(interface description, section 3.2).
+
+Results pass from the regression through a queue of two entries, a skid
+register and the port register. The queue moves its head to the skid
+register whenever that is empty, a decision made from registers alone.
+``res_ready`` reaches only the enables of the port and skid registers and
+the register that counts transfers, which keeps it off the queue's logic
+and within the port budget of 355 ps. When ``res_ready`` is held low, the
+output stage fills with four results, the regression finishes a fifth and
+waits with it, the delay chain fills and the slices' correlators wait.
+Nothing is lost, and after a long stall the five held results leave on
+consecutive edges once ``res_ready`` is high.
 
 5 Register ring
 ===============
@@ -436,12 +444,34 @@ node with done = 0 decrements the node field. The packet leaves on
 5.2 Crossing to the core
 ------------------------
 
-The scale registers are held in the ring domain. The core keeps a copy of
-the whole set, which it takes when its own reset ends and after every write.
-A ring reset restores the reset values and sends them to the core once.
-Status counters cross back the same way and are at most eight ring cycles
-old when read. The result therefore never depends on how many ring writes
-came before a reset of either domain.
+The scale registers are held in the ring domain, and the core keeps a copy
+of the whole set. The set crosses to the core, and the top's status
+counters cross back, each by a toggle request and acknowledge through
+two-stage synchronizers. The sending side loads a holding register and
+toggles the request whenever no request is outstanding, and the receiving
+side copies the holding register at the edge after the synchronized request
+changes. The holding register therefore never changes while it is copied.
+
+The sending side of the scale set (K_SPEED, K_MOD and SLOPE_FLOOR of node 0)
+is on ``ring_clk`` and is reset by nothing. It loads the ring's current
+registers each time, so the core takes the whole set again continually,
+within a few ring cycles of any write. A ring reset restores the registers
+to 15750, 503 and 1024, and the next transfer hands these to the core,
+whatever the length of the ring reset. The core follows the request through
+its own reset without copying, and it takes the ring's current set with the
+first transfer after it leaves reset, whether or not the ring is in reset.
+
+The sending side of the status (RESULTS and ENSEMBLES of node 0) is on
+``core_clk`` and is out of every reset. The core reset clears the counters
+alone, and the cleared values cross with the next transfer. The ring side
+clears its copies during a ring reset and follows the request without
+copying. A slice's node carries its own ENSEMBLES and RESTARTS in the same
+way, except that its ring side discards the first request after a ring
+reset (section 3.11). A status read returns a value at most eight ring
+cycles old (interface description, section 4.1).
+
+The result therefore never depends on how many ring writes came before a
+reset of either domain.
 
 6 Clocks, resets and modes
 ==========================
@@ -465,9 +495,37 @@ Both modes use a setup uncertainty of 27 ps and a hold uncertainty of 8 ps.
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
 asserted at once by its synchronizer at the top and released two edges after
 the pin rises. A pipeline of equal depth then takes it to every slice and to
-the top's own logic, so that all of one domain leaves reset on one edge. In
-``scan_mode`` the pins bypass the synchronizers. Every other flip-flop has a
-synchronous reset or none, because the kit's scan flip-flop has none.
+the top's own logic, so that all of one domain leaves reset on one edge. The
+core pipeline has four stages. Its third stage goes to the slices, which
+add their own fourth, and its fourth resets the top's core logic. The ring
+pipeline has three stages. Its second goes to the slices, which add their
+own third, and its third resets the top's ring logic. In ``scan_mode`` the
+pins bypass the synchronizers. Every other flip-flop has a synchronous
+reset or none, because the kit's scan flip-flop has none.
+
+``iq_ready``, ``res_valid`` and ``ring_out_valid`` are each gated by a
+register of their own clock that samples the first stage of a pipeline, so
+they change only on clock edges. The table counts as edge 1 the first
+rising edge of the domain's clock that finds its pin low, and a signal's
+value at an edge is the value that a register samples there.
+
+==========================================  ============  ============
+Edge after the pin falls                    core_rst_n    ring_rst_n
+==========================================  ============  ============
+first pipeline stage falls                  1             1
+closing register falls                      2             2
+last edge at which a transfer can occur     2             2
+``iq_ready`` and ``res_valid`` low          from 3
+``ring_out_valid`` low                                    from 3
+top's logic reset                           5             4
+slices' logic reset                         5             4
+==========================================  ============  ============
+
+The ports stay low until the domain leaves reset. If the pin falls within
+the synchronizer's setup window before edge 1, every edge of the table may
+come one edge later. Ring words taken at edges 1 to 3 of a ring reset do
+not come back out, and later words are dropped. A packet whose header left
+on ``ring_out`` at edge 2 loses its data word.
 
 Counting as edge 1 the first rising edge of the domain's clock that finds
 its pin high:
@@ -479,20 +537,15 @@ core_rst_n        16 core_clk cycles  a beat can be taken at edge 8
 ring_rst_n        8 ring_clk cycles   a ring word is taken at edge 6
 ================  ==================  ====================================
 
-``iq_ready`` and ``res_valid`` fall in the cycle in which ``core_rst_n``
-falls, gated by the reset synchronizer's output, and stay low while the
-core is in reset. Ring words that arrive
-during a ring reset are dropped. Clock gates are held open while their
-domain is in reset, so that gated registers see the reset.
-
-A reset of one domain leaves the other running:
+Clock gates are held open while their domain is in reset, so that gated
+registers see the reset. A reset of one domain leaves the other running:
 
 * A core reset abandons the ensemble and any results in flight. The ring
-  keeps its registers, and the core takes the whole set again when it
-  leaves reset.
+  keeps its registers, and the core takes the whole set with the first
+  transfer after it leaves reset.
 * A ring reset drops any packet in the ring and restores the scale
-  registers, which the core then takes. Processing goes on, and results
-  after the transfer use the reset values.
+  registers, which the next transfer hands to the core. Processing goes on,
+  and bins that start after that transfer use the reset values.
 
 7 Scan and clock gating
 =======================
