@@ -197,15 +197,21 @@ Each slice has these registers:
 Address    Name          Access  Reset     Function
 =========  ============  ======  ========  ====================================================
 0x000      ID            RO      0x5353    identifies a slice
-0x008      ENSEMBLES     RO      0         correlations completed, mod 2^16
-0x009      RESTARTS      RO      0         loads restarted by iq_first, mod 2^16
+0x008      ENSEMBLES     RO      0         correlations completed, mod 2^16, counted at the
+                                           ``core_clk`` edge after the one at which the slice's
+                                           last delay of the ensemble enters its delay queue
+0x009      RESTARTS      RO      0         loads restarted by iq_first, mod 2^16, counted at
+                                           the fifth ``core_clk`` edge after the one at which
+                                           the top takes the restarting beat
 =========  ============  ======  ========  ====================================================
 
 A read of a listed register returns its value with done set. A write to an
 RW register takes the data with done set. A write to an RO register, and any
-access to an address not listed, sets done and error and changes nothing;
-a read then returns 0. The status counters are reset by the core reset and
-read as 0 after a ring reset until the next status transfer.
+access to an address not listed, sets done and error and changes nothing.
+A read then returns 0. The status counters are reset by the core reset and
+read as 0 after a ring reset until the next status transfer. Otherwise a
+read returns a value that the counter held in the eight ring cycles before
+the read's data word leaves the node.
 
 4.2 Timing
 ----------
@@ -215,7 +221,12 @@ A word sampled from ``ring_in`` at one ``ring_clk`` edge is driven on
 top's node, an input and an output register in each slice, and the top's
 return register, which drives ``ring_out``. A written scale register reaches the
 core within 8 ring cycles and 8 core cycles, and the core uses it from the
-next bin that starts after that.
+next bin that starts after that. Bin b (0 to 23) starts once its delays
+have arrived: at the earliest (4b + 4) x 128 + 98 cycles after the edge
+that takes the ensemble's last beat, never before the first result of the
+bin before it has been transferred, and always before its own first result
+is offered. All 25 results of a bin use the set that the core held when
+the bin started.
 
 5 Collisions and order
 ======================
@@ -229,7 +240,8 @@ Case                                                        Outcome
 ring write to a scale register while the core uses it       each bin uses the complete set that the core held when the
                                                             bin started, the old one or the new one (order free)
 two writes to one register in consecutive packets           the later one stands
-read of a status counter while it counts                    the value of some cycle in the last eight ring cycles
+read of a status counter while it counts                    a value that the counter held in the eight ring cycles before
+                                                            the read's data word leaves the node (section 4.1)
 ``iq_first`` on a beat inside an ensemble                   the ensemble restarts at beat 0 of frame 0, the old one gives
                                                             no results, and every slice's RESTARTS counts one
 beat without ``iq_first`` while waiting for a start         taken and dropped

@@ -430,7 +430,8 @@ Bits     Field     Meaning
 =======  ========  ==========================================================
 15       write     1 write, 0 read
 14       done      set by the target node
-13       error     set by the target for an unknown or read-only address
+13       error     set by the target for an unknown or read-only address. An
+                   error bit that arrives set may be kept or cleared
 12:9     node      0 the top, 1 to 8 slices 0 to 7
 8:0      address   register address within the node
 =======  ========  ==========================================================
@@ -536,6 +537,10 @@ Reset             Minimum length      First transfer after release
 core_rst_n        16 core_clk cycles  a beat can be taken at edge 8
 ring_rst_n        8 ring_clk cycles   a ring word is taken at edge 6
 ================  ==================  ====================================
+
+A packet must begin at edge 6 or later. A word before it is dropped, and
+the word after a dropped header is taken as a header. The slices then frame
+every later packet one word out of step until the next ring reset.
 
 Clock gates are held open while their domain is in reset, so that gated
 registers see the reset. A reset of one domain leaves the other running:
