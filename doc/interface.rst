@@ -113,12 +113,14 @@ Rules:
   for any number of cycles. No result is lost, and none is offered twice.
 * ``res_data`` and ``res_last`` are defined only at edges at which
   ``res_valid`` is high.
-* ``res_valid``, ``res_last`` and ``res_data`` are driven from registers
-  and never depend on ``res_ready`` in the same cycle, so the sink may
-  derive ``res_ready`` from ``res_valid``.
-* ``res_ready`` reaches only three enables: those of the port register,
-  the skid register and the register that counts transfers. It is kept off
-  the result queue, so that its path fits the port budget of 355 ps.
+* ``res_last`` and ``res_data`` come from one of two port entries,
+  selected by a head register, and ``res_valid`` from that entry's valid
+  flag and the closing register. None of them depends on ``res_ready`` in
+  the same cycle, so the sink may derive ``res_ready`` from ``res_valid``.
+* ``res_ready`` reaches only the head register, the two entries' valid
+  flags and the register that counts transfers. It is kept off the result
+  queue and off the enables of the result registers, so that its path fits
+  the port budget of 355 ps.
 
 Reset: ``res_valid`` is gated by a register of ``core_clk`` that samples
 the first stage of the core reset pipeline, so it changes only on clock
@@ -132,7 +134,7 @@ result after the reset belongs to the next ensemble.
 Throughput: with ``res_ready`` held high, one result can be transferred at
 every edge, as fast as the regression produces them (at most one per slot
 of nine cycles). The output stage holds four results: two in the result
-queue, one in a skid register and one in the port register. When
+queue and two in the port entries. When
 ``res_ready`` stays low, the regression finishes one more result and waits
 with it, so the block holds five results in all, about 45 cycles of
 production. After a long stall the five are transferred at five

@@ -403,12 +403,14 @@ transferred at an edge at which ``res_valid`` and ``res_ready`` are both
 high, and an offered result stays on the port, unchanged, until it is taken
 (interface description, section 3.2).
 
-Results pass from the regression through a queue of two entries, a skid
-register and the port register. The queue moves its head to the skid
-register whenever that is empty, a decision made from registers alone.
-``res_ready`` reaches only the enables of the port and skid registers and
-the register that counts transfers, which keeps it off the queue's logic
-and within the port budget of 355 ps. When ``res_ready`` is held low, the
+Results pass from the regression through a queue of two entries to two
+port entries, which are filled and emptied in turn. The queue moves its
+head to the next port entry whenever that is empty, a decision made from
+registers alone, and a head register selects the entry that drives the
+port. ``res_ready`` reaches only the head register, the entries' valid
+flags and the register that counts transfers, which keeps it off the
+queue's logic and the result registers' enables and within the port
+budget of 355 ps. When ``res_ready`` is held low, the
 output stage fills with four results, the regression finishes a fifth and
 waits with it, the delay chain fills and the slices' correlators wait.
 Nothing is lost, and after a long stall the five held results leave on
