@@ -112,7 +112,8 @@ Rules:
 * ``res_ready`` may be high while ``res_valid`` is low, and it may be low
   for any number of cycles. No result is lost, and none is offered twice.
 * ``res_data`` and ``res_last`` are defined only at edges at which
-  ``res_valid`` is high.
+  ``res_valid`` is high, except that ``res_last`` is low from the core
+  reset until the first result after it is offered.
 * ``res_last`` and ``res_data`` come from one of two port entries,
   selected by a head register, and ``res_valid`` from that entry's valid
   flag and the closing register. None of them depends on ``res_ready`` in

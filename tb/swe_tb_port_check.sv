@@ -49,6 +49,7 @@ module swe_tb_port_check (
   bit           low_next       = 1'b0;
   int           corr_cycles    = 0;
   int           reset_edge     = 0;
+  bit           offered        = 1'b0;
   logic         valid_before   = 1'b0;
   logic         ready_before   = 1'b0;
   logic         last_before;
@@ -88,7 +89,14 @@ module swe_tb_port_check (
         complain($sformatf("res_valid high at edge %0d of core_rst_n low", reset_edge));
       state        = IN_RESET;
       release_edge = 0;
+      offered      = 1'b0;
     end else if (state != UNARMED) begin
+
+      // res_last from the reset to the first result
+      if (res_valid)
+        offered = 1'b1;
+      if (!offered && res_last !== 1'b0)
+        complain("res_last not low before the first result after a core reset");
 
       // Unknown control outputs
       if ($isunknown({iq_ready, res_valid}))
