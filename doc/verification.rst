@@ -5,8 +5,13 @@ Kurume-SWE verification plan
 The testbench ``swe_tb`` checks ``swe_top`` at its ports. It compares every
 result with the reference model's expected results, and it checks the
 handshake, reset and ring rules of the interface description at every clock
-edge. It was written from the specification and the interface description
-alone, without the RTL. The bench never probes inside the design, so it also
+edge. It was written from the specification and the interface description,
+without the RTL, with two exceptions. The six reset positions of
+``core_reset`` and the two ring reset positions of ``config_crossing``
+were chosen from the known transfer period of an earlier RTL's status and
+scale crossings (about six ring cycles), so that its faults show in every
+run, and a design with a longer transfer period could pass them unseen.
+The bench never probes inside the design, so it also
 serves the slice level, where sign-off places the slice under test at
 ``dut.u_slice0``.
 
@@ -35,7 +40,8 @@ ring driver and monitor    ``swe_tb.sv``             packets back to back or wit
 pin-fall monitor           ``swe_tb.sv``             ``iq_ready``, ``res_valid`` and ``ring_out_valid`` from
                                                      the fall of their reset pin to the next edge of their clock
 port checker               ``swe_tb_port_check.sv``  ``iq_ready`` schedule, reset rules, results held until
-                                                     taken, unknown control outputs
+                                                     taken, ``res_last`` low from a core reset to the first
+                                                     result, unknown control outputs
 watchdog                   ``swe_tb.sv``             ends a run with ``BENCH FAIL`` after a limit set for each
                                                      run
 =========================  ========================  ==========================================================
