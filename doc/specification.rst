@@ -570,16 +570,18 @@ the chains.
 Chains are stitched after global placement by location, each core chain a
 vertical band of the slice that it runs up and back down, so that both its
 ends lie near the scan pins on the south edge. The table gives the lengths
-in the current layout.
+in the layout of slice run S9 and top run T18, as the scan stitching wrote
+them and the scan shift check counted them on both revisions (the change
+order moves no flip-flop).
 
 =========================  ==========  =================================
 Chain                      Clock       Flip-flops
 =========================  ==========  =================================
 slice chains 0 to 3        core_clk    1,540 each (1,541 in chain 3)
-slice chain 4              ring_clk    76
+slice chain 4              ring_clk    75
 top chains 0 to 7          core_clk    6,160 (6,164 in 3 and 7), 4 slices
-top chain 8                core_clk    4,695, the top's own
-top chain 9                ring_clk    608 in slices, then 201 of the top
+top chain 8                core_clk    4,744, the top's own
+top chain 9                ring_clk    801: 600 in slices, then 201 of the top
 =========================  ==========  =================================
 
 Clock gates are the kit's ICG cells behind ``clock_gate``, with the test
