@@ -504,11 +504,16 @@ ring cycles. Other periods would leave some phases unchecked.
 8.1 Current check
 -----------------
 
-Both levels were checked on the RTL with the result stream of ready latency
-one, against the twelve runs of section 5, with the default draw. The table
-gives the commands and the counts. Each count before comes from the check
-of the previous bench and RTL (section 8.3). The top's check took 11 min
-and the slice's 8 min of wall-clock time at six jobs.
+Both levels were checked on the RTL with the valid/ready result stream
+(commit ``6743082``), against the twelve runs of section 5, with the
+default draw, by ``make ci`` on a fresh clone at the lowest priority beside
+a layout run. The table gives the commands and the counts. Each top count
+before comes from the same check at ``2eb2099``, whose bench did not yet
+hold ``res_last`` low from a core reset to the first result, so that
+control mutant 99 (reset of the port entries' last flags lost) survived.
+The slice's counts before come from the check of section 8.3's last
+entry. The top's check took 14 min and the slice's 6 min of wall-clock
+time at eight jobs.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +525,7 @@ and the slice's 8 min of wall-clock time at six jobs.
      - Before
      - After
    * - top
-     - ``signoff run signoff/swe_top.toml --only mutants -j 6 --out
+     - ``signoff run signoff/swe_top.toml --only mutants -j 8 --out
        build/signoff/top_mutants``
      - main, 26
      - 28 of 30
@@ -528,10 +533,10 @@ and the slice's 8 min of wall-clock time at six jobs.
    * - top
      - same run
      - control, 14
-     - 17 of 20
+     - 16 of 20
      - 17 of 20
    * - slice
-     - ``signoff run signoff/swe_slice.toml --only mutants -j 6 --out
+     - ``signoff run signoff/swe_slice.toml --only mutants -j 8 --out
        build/signoff/slice_mutants``
      - main, 26
      - 27 of 30
@@ -545,17 +550,18 @@ and the slice's 8 min of wall-clock time at six jobs.
 The two commands printed these verdicts, and ``report.json`` gave these
 items::
 
-   PASS  mutants      2 of 2 items passed, 664 s
+   PASS  mutants      2 of 2 items passed, 857 s
    SIGNOFF PARTIAL swe_top (not signed off): 1 passed; not run: lock, ...
      all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
      control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-   PASS  mutants      2 of 2 items passed, 478 s
+   PASS  mutants      2 of 2 items passed, 364 s
    SIGNOFF PARTIAL swe_slice (not signed off): 1 passed; not run: lock, ...
      all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
      control  75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 
-The survivors are the same mutants as in the previous check. The slice's
+The survivors are the same mutants as in the previous check, and the
+top's control mutant of the status copy now carries number 107. The slice's
 control mutants carry other numbers than before. Only number 6 of the top
 could be shown at the ports. It needs more cycles than the budget allows
 and is caught by a run of its own outside sign-off (section 8.2). The
@@ -604,7 +610,7 @@ permits, for the reason given.
        cycles after the first start beat, and the IQ schedule reads it only
        while draining, a whole load after that start.
    * - top
-     - 106
+     - 107
      - ``top_ring_top``: copy condition of ``results_ring`` inverted
        (control)
      - none in a zero-delay simulation. RESULTS is then copied in every
@@ -863,10 +869,9 @@ slice    lines 99.31 % (724/729)     lines 100 % (729/729)
          branches 98.94 % (279/282)  branches 100 % (282/282)
 =======  ==========================  ==========================
 
-On the current RTL with the twelve runs, ``signoff run
-signoff/swe_top.toml --only coverage -j 4 --out build/signoff/top_coverage``
-gave lines 99.92 % (1258/1259) and branches 99.62 % (528/530) at the top.
-The slice's coverage was not run again.
+On the current RTL with the twelve runs (commit ``6743082``), ``make
+ci`` gave lines 99.92 % (1272/1273) and branches 99.62 % (531/533) at the
+top, and 100 % of both at the slice (729/729 and 282/282).
 
 The two branches that the top leaves out cannot be reached by this bench.
 The reset synchronizer's bypass needs ``scan_mode``, which the bench holds
