@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
+source $::env(PROJECT_ROOT)/flow/route_retry.tcl
 set ::clock_tree_built 1
 load_extracted $::env(ECO_INPUT)
 report_stage "fixed, extracted"
@@ -244,6 +245,6 @@ foreach net $widened {
 
 set changed [lsort -unique [concat [changed_nets $before [net_pins]] $widened]]
 puts "Clock buffers removed [llength $trimmed], drivers sized [llength $resized], wide nets [llength $widened], nets to route again [llength $changed]"
-route_nets $changed $::env(ECO_OUTPUT)
+route_stage $changed $::env(ECO_OUTPUT)
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

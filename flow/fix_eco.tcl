@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
+source $::env(PROJECT_ROOT)/flow/route_retry.tcl
 set ::clock_tree_built 1
 load_extracted $::env(ECO_INPUT)
 report_stage "routed, extracted"
@@ -84,6 +85,6 @@ report_stage "repaired, before routing"
 # arrivals that the earlier rounds balanced do not move.
 set changed [changed_nets $before [net_pins]]
 puts "Nets to route again: [llength $changed]"
-route_nets $changed $::env(ECO_OUTPUT)
+route_stage $changed $::env(ECO_OUTPUT)
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -207,9 +207,9 @@ $(eval $(call stamp_rule,top_cts,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/clock_proc
 $(eval $(call stamp_rule,top_grt,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/global_route.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|HOLD_PROTECTS_SETUP|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_route,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_route.tcl,$(TOP_STAGES),NONE))
 $(eval $(call stamp_rule,top_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/timing_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|ECO_HOLD_MARGIN|CLOCK_GROUP_ECO|SHIFT_DATA_RESETS))
-$(eval $(call stamp_rule,top_fix,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/fix_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|SHIFT_DATA_RESETS))
-$(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
-$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv,$(TOP_STAGES),FIX_HOLD_MARGIN|SLICE_PIN_TRIM|BOUNDARY_CLOCK_TRIM|HOLD_RECOVERY_SETUP|HOLD_RECOVERY_MARGIN|CROSSING_HOLD_MARGIN|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_fix,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/fix_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv,$(TOP_STAGES),FIX_HOLD_MARGIN|SLICE_PIN_TRIM|BOUNDARY_CLOCK_TRIM|HOLD_RECOVERY_SETUP|HOLD_RECOVERY_MARGIN|CROSSING_HOLD_MARGIN|CLOSE_SETUP_MARGIN|SHIFT_DATA_RESETS))
 # The slice's port figures are made here on first use, ahead of their hash.
 $(STAMPS)/top_hold.sha: | $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv
 
@@ -277,14 +277,24 @@ $(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top_eco.sha
 	$(call TOP_RUN,timing_eco.tcl,5_2_eco) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_route ECO_OUTPUT=5_2_eco
 	test -f $@
 
+# A stage stopped by a pin without access point (DRT-1231) is routed again
+# from its kept database in new sessions, twice at most, each with the nets
+# of every cell that the logs so far name (flow/route_retry.tcl).
+ROUTE_AGAIN = { $(call TOP_RUN,route_again.tcl,$(1)_again) NUM_CORES=$(ROUTE_THREADS) ECO_OUTPUT=$(1) \
+                  'ROUTE_LOGS=$(1)' || \
+                $(call TOP_RUN,route_again.tcl,$(1)_again2) NUM_CORES=$(ROUTE_THREADS) ECO_OUTPUT=$(1) \
+                  'ROUTE_LOGS=$(1) $(1)_again'; }
+
 $(TOP_RESULTS)/5_3_fix.odb: $(TOP_RESULTS)/5_2_eco.odb $(STAMPS)/top_fix.sha
 	$(call TOP_RUN,extract.tcl,5_3_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_2_eco
-	$(call TOP_RUN,fix_eco.tcl,5_3_fix) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_fix
+	$(call TOP_RUN,fix_eco.tcl,5_3_fix) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_2_eco ECO_OUTPUT=5_3_fix || \
+	  $(call ROUTE_AGAIN,5_3_fix)
 	test -f $@
 
 $(TOP_RESULTS)/5_4_close.odb: $(TOP_RESULTS)/5_3_fix.odb $(STAMPS)/top_close.sha
 	$(call TOP_RUN,extract.tcl,5_4_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_3_fix
-	$(call TOP_RUN,close_eco.tcl,5_4_close) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_3_fix ECO_OUTPUT=5_4_close
+	$(call TOP_RUN,close_eco.tcl,5_4_close) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_3_fix ECO_OUTPUT=5_4_close || \
+	  $(call ROUTE_AGAIN,5_4_close)
 	test -f $@
 
 # The closing stage's wide clock net moves its group's arrival once routed,
@@ -292,7 +302,8 @@ $(TOP_RESULTS)/5_4_close.odb: $(TOP_RESULTS)/5_3_fix.odb $(STAMPS)/top_close.sha
 $(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_close.odb $(STAMPS)/top_hold.sha
 	$(call TOP_RUN,extract.tcl,5_5_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close
 	$(call TOP_RUN,hold_eco.tcl,5_5_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close ECO_OUTPUT=5_5_hold \
-	  SLICE_PORTS=$(SLICE_PORTS)
+	  SLICE_PORTS=$(SLICE_PORTS) || \
+	  $(call ROUTE_AGAIN,5_5_hold)
 	test -f $@
 
 $(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_5_hold.odb $(STAMPS)/top_final.sha

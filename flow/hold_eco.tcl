@@ -5,6 +5,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
+source $::env(PROJECT_ROOT)/flow/route_retry.tcl
 set ::clock_tree_built 1
 load_extracted $::env(ECO_INPUT)
 free_shift_paths $::env(SHIFT_DATA_RESETS)
@@ -505,6 +506,6 @@ legalize_resized $locked $masters
 
 set changed [changed_nets $before [net_pins]]
 puts "Clock buffers changed [llength $clock_trimmed], hold buffers taken out [llength $hold_removed], made smaller [llength $hold_resized], nets to route again [llength $changed]"
-route_nets $changed $::env(ECO_OUTPUT)
+route_stage $changed $::env(ECO_OUTPUT)
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
