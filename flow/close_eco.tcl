@@ -208,6 +208,35 @@ report_stage "sized, before routing"
 report_checks -scenes slow -path_delay max -group_path_count 3 -format end
 report_checks -scenes fast -path_delay min -group_path_count 3 -format end
 
+# The fix stage places its new cells but leaves a cell that it sized up
+# where it stood, and in run T18 a BUFx2 made BUFx3 (wire7534) came to
+# overlap its neighbour (wire5902) by one site. Cells that overlap a
+# neighbour in a row are legalized with this stage's resized ones.
+set rows [dict create]
+foreach inst $locked {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set overlapping {}
+dict for {y cells} $rows {
+  set previous {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    if {$previous ne "" && [lindex $cell 0] < [lindex $previous 1]} {
+      lappend overlapping [lindex $previous 2] [lindex $cell 2]
+    }
+    if {$previous eq "" || [lindex $cell 1] > [lindex $previous 1]} {
+      set previous $cell
+    }
+  }
+}
+foreach inst [lsort -unique $overlapping] {
+  puts "Overlapping cell to legalize: [$inst getName] ([[$inst getMaster] getName])"
+  dict set masters [$inst getName] {}
+}
+
 legalize_resized $locked $masters
 
 # The bypassed chain buffers go last. Destroyed ahead of setup repair, a

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------------------
-# route_again.tcl : a stage's routing again, with the stopped cells' nets
+# route_again.tcl : a stage's routing again, with the stopped cells moved
 # ------------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
+source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
 set stage $::env(ECO_OUTPUT)
 load_stage $::env(RESULTS_DIR)/${stage}_placed.odb
@@ -27,7 +28,14 @@ if {$cells eq ""} {
   error "no DRT-1231 stop in the logs $::env(ROUTE_LOGS)"
 }
 
-# Their signal nets, never a clock net
+# A stopped cell's pin found no access point even with the cell's nets
+# routed again (run T18), so the cell is moved two sites along its row,
+# which places its pins differently against the routing tracks, and every
+# net of the cell is routed again, its clock leaf net among them.
+set locked [lock_placed]
+set site [[lindex [$block getRows] 0] getSite]
+set step [expr {2 * [$site getWidth]}]
+set moved {}
 foreach name $cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -36,12 +44,21 @@ foreach name $cells {
   if {$inst eq "NULL"} {
     error "no cell $name"
   }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $step}] $y
+  lappend moved $inst
+}
+detailed_placement
+unlock_placed $locked
+
+foreach inst $moved {
+  puts "Moved [$inst getName] to [$inst getLocation]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" &&
-        [lsearch -exact $names [$net getName]] < 0} {
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $names [$net getName]] < 0} {
       lappend names [$net getName]
-      puts "Added [$net getName] of $name"
+      puts "Added [$net getName]"
     }
   }
 }
