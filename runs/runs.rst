@@ -50,6 +50,8 @@ E4    swe_slice   signoff run     +18.9        0            +10.7       0       
 T15   swe_top     signoff run     -5.0         -5.0         +9.4        0         0      26,869    3,826 um2
 T16   swe_top     signoff run     +23.4        0            +9.4        0         0      26,870    3,826 um2
 T17   swe_top     signoff run     +23.6        0            +10.0       0         0      26,865    3,825 um2
+S11   swe_slice   signoff run     +19.1        0            +10.4       0         0      54,904    7,267 um2
+E5    swe_slice   signoff run     +15.4        0            +10.4       0         0      54,979    7,275 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -101,7 +103,11 @@ stage of 4d848a8, in a copy of R1's folder). T17 is T14 again from the hold stag
 with that stage and the final stage of f134b8a, in the build area. The
 release run R2 (f134b8a) rebuilt S9, E3 and T17 byte for byte from a
 clean checkout, and the release run R3 (f17b1e1) did so again in one run
-of both revisions, with the own checks on each.
+of both revisions, with the own checks on each. S11 and E5 are S9 and E3 built again on a
+replaced machine from the same inputs (at 42a7940): the same netlist,
+routing not repeated exactly. T18 is the top with the mended result port,
+crossings and port closing registers (RTL of 2eb2099, flow of 71be518) on
+S11's views (``runs/t18_top_rtl.rst``).
 
 2 Records
 =========
@@ -151,6 +157,10 @@ of both revisions, with the own checks on each.
   routing killed for memory, and T17.
 * ``r3_release.rst``: the third ``make signoff`` from a clean checkout,
   both revisions in one run with the own checks on each, release 1.0.
+* ``t18_top_rtl.rst``: the slice and the change order built again on a
+  replaced machine (S11, E5), the top laid out again for the mended result
+  port and crossings (T18), the router's stop on a pin without access
+  point and the cell moved for it, and T18's sign-off on both revisions.
 
 3 Report excerpts
 =================
@@ -176,7 +186,8 @@ top's run on T13 merged with E2. ``swe_top_T14.txt`` and
 ``swe_slice_S10.txt``, ``swe_slice_eco_E4.txt`` and ``swe_top_T15.txt``
 come from the release run R1, and ``swe_top_T16.txt`` from T16's run.
 ``swe_top_T17.txt`` and ``swe_top_eco_T17.txt`` come from the release run
-R2.
+R2. ``swe_slice_S11.txt`` and ``swe_slice_eco_E5.txt`` come from the runs
+of S11 and E5 (layout of ``42a7940``).
 
 4 Release runs
 ==============

@@ -9,19 +9,23 @@ sit in one row under the block top `swe_top`.
 
 ![swe_top: eight slices with their five SRAM macros each, the channels, the west region and the two strips](runs/pictures/swe_top_layout.png)
 
-Release 1.0 is commit `f17b1e1`. Its release run R3, one `make -j 3
-signoff` of that commit from a clean checkout
-([runs/r3_release.rst](runs/r3_release.rst)), built both revisions and
-gave SIGNOFF PASS at every level: the slice (run S9, 28 checks), the top
-(run T17, 29 checks), the changed slice (run E3, 28 checks) and the top
-merged with it (29 checks, frozen 18 of 18). Every one of the project's
-own checks passed on both revisions: scan shift, four-state, flat timing,
-utilization, SLVT share, port skew and IR split, with the change order's
-cell count and the 128-ensemble bench run. `signoff run --release` gave
-SIGNOFF PASS on all four configurations. The slice is 98.604 x 206.28 um
-and the block 899.856 x 223.56 um (4.03 to 1). The GDS files and netlists
-that R3 wrote are the same, byte for byte, as those of R2 and of the
-stage-by-stage build.
+Release 1.0 was commit `f17b1e1` (release run R3,
+[runs/r3_release.rst](runs/r3_release.rst)). Since then the top's RTL has
+been mended in four places: the result stream is a plain valid/ready
+stream again, a ring reset of any length hands the core the scale
+registers' reset values, the core reset no longer stops or tears the
+status crossing, and `iq_ready`, `res_valid` and `ring_out_valid` change
+only on clock edges after a reset pin falls. The bench tests each of these
+(`doc/verification.rst`), and the top was laid out again (run T18) on the
+slice and change order built again on a replaced machine (runs S11 and
+E5), [runs/t18_top_rtl.rst](runs/t18_top_rtl.rst). The slice and the
+change order are unchanged.
+
+S11 and E5 gave SIGNOFF PASS with 28 checks, and with 29 under
+`--release`. T18 reached GDS at commit `71be518`; its sign-off on both
+revisions and the own checks on the new top are running as this commit
+is written, so the top's figures in the table below are still R3's (T17)
+and are marked so.
 
 The changed revision carries the customer's change order for low-signal
 pixels, applied as an ECO on the routed slice: 75 cells added, none moved
@@ -92,7 +96,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-checks, regenerates the vectors and compares them
-with the committed ones, runs `signoff run --only lock,design,bench`,
+with the committed ones (and shows that comparison failing on one changed
+character and on one missing file, `make check-cases-fault`), runs `signoff run --only lock,design,bench`,
 coverage and mutants on both levels, runs the bench's `ensembles` test
 over 128 ensembles outside sign-off (`make long-ensembles`, and
 `long-ensembles-fault`, which must fail), takes the slice through global
@@ -107,7 +112,9 @@ run at the lowest priority on this 15-core machine beside a sign-off run
 whose synthesis runs as one job, it passed in 11 minutes beside two
 sign-off runs. On a fresh clone of `f17b1e1`, with the 128-ensemble runs,
 it passed in 27 minutes at the lowest priority beside the release run R3.
-Later commits change only documents and records.
+On a fresh clone of `6743082`, with the mended top RTL and its tests, it
+passed in 28 minutes at the lowest priority beside the top's layout run
+T18.
 
 `make -j 3 signoff` rebuilds both levels to GDS, writes the slice's views
 one corner a session, runs `signoff run` on both levels and the project's
@@ -139,7 +146,11 @@ again), `top-close` (driver sizing, wide wires and the lane clock trim on
 the fix stage's extracted result), `top-hold` (slice pin balance,
 boundary clock trim, hold buffer recovery and hold repair on the closing
 stage's extracted result, with only the changed nets routed again),
-`top-final`, `flow-pictures`, `views`. `make eco` applies the change order (`eco/`) to a copy of the
+`top-final`, `flow-pictures`, `views`. The fix, closing and hold stages
+keep their repaired database before routing, and a stage that the router
+stops on a pin without access point (DRT-1231) is routed again from it in
+a new session, with the named cell moved two sites along its row
+(`flow/route_again.tcl`, run T18). `make eco` applies the change order (`eco/`) to a copy of the
 tree and runs its model checks and bench there; `make eco-slice` applies
 it to the routed slice, `make eco-cells` counts the changed cells and
 `make eco-signoff-slice` runs the changed slice's sign-off; `make eco-top`
@@ -152,55 +163,64 @@ intact `build/` rebuilds nothing that is unchanged.
 
 Closed: specification, interface description and integration notes,
 review table (DR1 to DR12, R1 to R5, and O1 to O5 for the taller
-outline), reference model and vectors, RTL of every unit at full size
-(frozen as of commit `477eb83`, later changes each with a reason from a
-report), testbench of twelve runs and the 128-ensemble run beside them,
-coverage in CI, SDC of both modes at both levels, scan stitching, clock
-trees and routing at both levels, the block outline of 4.03 to 1, slice
-sign-off (SIGNOFF PASS, runs S8 and S9, also with `--release`), top
-sign-off (SIGNOFF PASS, runs T12 to T14, T16 and T17, also with
-`--release` on T14 and T17), synthesis as one job so that its netlist
-repeats, incremental routing that fails on any marker left
-(`flow/route_procs.tcl`), the closing and hold stages on the routed top,
-the hold stage's slice pin balance, boundary clock trim and hold buffer
-recovery (T14), hold buffers on short setup paths made smaller (T16,
-T17), flat timing, boundary port skew, scan shift, four-state, IR split,
-utilization and SLVT share on both revisions, the change order's RTL,
-model and bench as a patch (`make eco`) and its ECO on the routed slice
-with every clock wire kept as routed (`make eco-slice`, run E3) with its
-own sign-off configurations and cell count check (`make eco-cells`, 75
-cells), the top merged with the changed slice (`make eco-top`), the
-hand-off views of both levels and both revisions (`make views`, `make
-views VIEWS_REVISION=eco`, written in R3's folder from its databases), `make signoff` as a graph of build steps and
-checks for `make -j 3`, and release 1.0: both revisions signed off at
-both levels in one `make -j 3 signoff` from a clean checkout (release run
-R3, commit `f17b1e1`), with `--release` passing on all four
-configurations.
+outline), reference model and vectors with a comparison that fails on
+any changed or missing vector, RTL of every unit at full size (frozen as
+of commit `477eb83`, later changes each with a reason from a report or a
+failing test), the top's result port as a valid/ready stream with two
+port entries, both clock-domain crossings with sending sides that no
+reset touches, port closing registers of the ports' own clocks,
+testbench of twelve runs with tests of each of these and the 128-ensemble
+run beside them, coverage in CI, SDC of both modes at both levels, scan
+stitching, clock trees and routing at both levels, the block outline of
+4.03 to 1, slice sign-off (SIGNOFF PASS, S8, S9 and S11, also with
+`--release`), top sign-off (SIGNOFF PASS, runs T12 to T14, T16 and T17, also with
+`--release` on T14 and T17), incremental routing that fails on any marker
+left (`flow/route_procs.tcl`) and a retry from the kept database for a pin
+without access point (`flow/route_again.tcl`), the closing and hold
+stages on the routed top, flat timing, boundary port skew, scan shift,
+four-state, IR split, utilization and SLVT share on both revisions, the
+change order's RTL, model and bench as a patch (`make eco`) and its ECO
+on the routed slice with every clock wire kept as routed (`make
+eco-slice`, runs E3 and E5) with its own sign-off configurations and cell
+count check (`make eco-cells`, 75 cells), the top merged with the changed
+slice (`make eco-top`), `make signoff` as a graph of build steps and
+checks for `make -j 3`, and release 1.0 at `f17b1e1` (release run R3).
 
 Open:
 
+- Sign-off of T18 on both revisions and the own checks on it: running at
+  this commit (`make -j 3 signoff` from the built stages).
 - The slice's view step publishes a port register mean that counts
   registers deeper than the ports and lies 25 ps before the port skew
   check's figure at SS (`runs/t13_north_trim.rst`, section 2). The tree
   and the timing ECO stage aim at it, and the hold stage corrects the
-  groups against the check's figure afterwards (T14). Margins left in
-  R3: boundary port skew 38.2 ps against 44.4 (slice 3), flat hold +3.7
-  ps at FF.
+  groups against the check's figure afterwards (T14).
 - Top input budget behind `iq_valid` and `iq_first`: the reference
   register of the input delay is clocked with the late derate and the
   capture registers with the early one, with no reconvergence credit, and
   the pin reaches the beat counter through five gates. The hold repair
-  puts HB4 buffers (about 40 ps at FF, 110 ps at SS) on them, so each
-  picosecond of hold margin bought there costs nearly three of setup.
-  T14's worst setup path (+19.6 ps) and T15's miss (-5.0 ps) both ran
-  through such a buffer. The hold stage now makes such buffers smaller
-  where it can (T17: two HB4 made HB1, +23.6 ps at the top, worst
-  elsewhere). A port register on `iq_valid` would remove the
-  conflict but changes the interface timing, and has not been made.
+  puts HB4 buffers on them, so each picosecond of hold margin bought there
+  costs nearly three of setup. It was again the worst path at T18's
+  global routing (-82.2 ps before the later stages). A port register on
+  `iq_valid` would remove the conflict but changes the interface timing,
+  and has not been made.
+- The fix stage sizes cells in place and legalizes only the cells that it
+  adds; in T18 it left one cell overlapping its neighbour, which the
+  closing stage now legalizes (`runs/t18_top_rtl.rst`, section 2). The
+  fix stage itself was not changed, since that would have meant running
+  it again.
+- The router's stop on a pin without access point (DRT-1231) in T18 is
+  worked round by moving the cell, not explained. Two earlier runs (T8,
+  T9) met it on other passes.
+- The slice's functional SDC calls its status crossing a four-phase
+  handshake, where it is a toggle handshake. The comment was left, since
+  that SDC is an input of the slice's layout (S11).
 - Mutant survivors of the sign-off draw, listed with their reasons in
   `doc/verification.rst`, section 8. The top's number 6 (bit 7 of a
   slice's ENSEMBLES) is caught by `make long-ensembles`, which runs
-  outside the command's bench.
+  outside the command's bench. Two tests of the bench place their resets
+  at positions chosen from an earlier RTL's transfer period (section 1
+  of that document).
 - Memory margin: `make -j 3 signoff` alone peaked at 36.2 GB in R3, and
   at 43.1 GB for a minute with a `--release` run beside it, on a machine
   of 47 GB with no swap (`runs/r3_release.rst`, section 1).
