@@ -466,8 +466,8 @@ width of the scale registers                     16 bits
 ``iq_ready``, ``res_valid`` and ``ring_out_valid`` are each closed by a
 register of their own clock. Counting as edge 1 the first rising edge after
 the reset pin falls, a port keeps its value until edge 1, may change there
-as in normal operation, and is low from edge 2, so a sink that samples at
-edge 2 may still see it high. The bench takes a result transferred at edge
+as in normal operation, and is driven low at edge 2, so a sink first
+samples it low at edge 3 (specification, section 6.2). The bench takes a result transferred at edge
 1 or 2 and checks the ring words due there. The logic behind the ports is
 reset at core edge 5 and ring edge 4. ``core_reset`` places four resets
 around the edge at which a result is due and five with a result waiting

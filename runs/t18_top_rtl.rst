@@ -74,5 +74,37 @@ The fix stage stopped twice before it routed:
 3 Sign-off
 ==========
 
-The sign-off of T18 on both revisions and the own checks on it were
-running when this record was first committed.
+``make -j 3 -k signoff SIGNOFF_RECORD=--record`` ran from the built stages,
+with the slice's steps, the change order's cell count and slice sign-off
+and the 128-ensemble run taken from their earlier runs (``-o``), since the
+slice and the change order had not changed. The top's sign-off failed on
+two items, on both revisions alike::
+
+  fail setup/func/SS: -0.010144 ns (at least 0), res_ready to u_fit.u_res_out.port_valid[0]$_SDFFE_PN0P_/D; 25 of 10549 endpoints miss, by 0.1224 ns in all
+  fail port_skew/func/SS/core_clk: 0.09126 ns (at most 0.0444), u_fit.u_speed_div.triple[1]$_DFFE_PP_/CLK at 0.7291, mean 0.8203; 1 of 367 port registers over
+
+Both come from the clock arrival of registers in the west region against
+the mean of the top's port registers, which the input and output delays
+take as their reference:
+
+* ``res_ready`` now reaches the head register, the two valid flags and
+  the transfer counter's register of the result port, which sit in the
+  clock group ``west_3``. That group's registers are clocked 67 ps before
+  the mean at SS on the flow's extraction (789.1 against 856.3 ps), and
+  the hold repair put two HB4 buffers (``hold8120``, ``hold7550``, 109 and
+  113 ps at SS) and a BUFx4 on the pin's net for hold at FF. The flow's
+  extraction gave +4.4 ps on this path after the hold stage, and the
+  sign-off command's -10.1 ps. The old port had one register behind the
+  pin. The port's registers (367 now, against 321 in T17, since both port
+  entries drive ``res_data``) also move the mean.
+* Chain 8 now begins at ``u_fit.u_speed_div.triple[1]``, which the
+  stitching picked by location as the register behind ``scan_in[8]``.
+  It is clocked 91 ps before the mean at SS. In T17 the chain began
+  elsewhere; its length grew by 45 with the result port's second entry.
+
+Neither was mended in this run. The next layout should clock the result
+port's registers, and the first register of chain 8, in a group that the
+hold stage trims toward the port register mean, as it does for the IQ
+lanes, and then repair hold on ``res_ready`` against that clock.
+
+RESULTS_SECTION
