@@ -52,6 +52,7 @@ T16   swe_top     signoff run     +23.4        0            +9.4        0       
 T17   swe_top     signoff run     +23.6        0            +10.0       0         0      26,865    3,825 um2
 S11   swe_slice   signoff run     +19.1        0            +10.4       0         0      54,904    7,267 um2
 E5    swe_slice   signoff run     +15.4        0            +10.4       0         0      54,979    7,275 um2
+T18   swe_top     signoff run     -10.1        -122.4       met         0         n/a    n/a       n/a
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -107,7 +108,9 @@ of both revisions, with the own checks on each. S11 and E5 are S9 and E3 built a
 replaced machine from the same inputs (at 42a7940): the same netlist,
 routing not repeated exactly. T18 is the top with the mended result port,
 crossings and port closing registers (RTL of 2eb2099, flow of 71be518) on
-S11's views (``runs/t18_top_rtl.rst``).
+S11's views (``runs/t18_top_rtl.rst``); its figures are the sign-off
+command's failed setup item and the hold items that passed, read from the
+make's log before the command had written its report.
 
 2 Records
 =========

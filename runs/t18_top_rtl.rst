@@ -107,4 +107,24 @@ port's registers, and the first register of chain 8, in a group that the
 hold stage trims toward the port register mean, as it does for the IQ
 lanes, and then repair hold on ``res_ready`` against that clock.
 
-RESULTS_SECTION
+Every other check of both top runs that had reported when this record was
+written passed: design, bench, coverage, mutants, gate-level simulation,
+equivalence, RTL, structure, crossings, frozen (changed revision, 18 of
+18), placement, macros, grid, routing, LVS, power, IR, corners,
+parasitics, electrical, SDC, constraints and exceptions. DRC, levels,
+goals and the record were still running, so ``runs/signoff.csv`` keeps
+T17's figures for the top and holds S11's and E5's for the slices.
+
+The own checks on T18 gave:
+
+=========================  ==============================  ==============================
+Check                      Base revision                   Changed revision
+=========================  ==============================  ==============================
+scan shift                 pass, chains of 4,744 and 801   pass
+four-state                 pass                            pass
+utilization                52.8 %                          52.8 %
+SLVT share                 0 %                             0 %
+flat timing, port skew,    not finished                    not finished
+IR split
+=========================  ==============================  ==============================
+

@@ -21,11 +21,14 @@ slice and change order built again on a replaced machine (runs S11 and
 E5), [runs/t18_top_rtl.rst](runs/t18_top_rtl.rst). The slice and the
 change order are unchanged.
 
-S11 and E5 gave SIGNOFF PASS with 28 checks, and with 29 under
-`--release`. T18 reached GDS at commit `71be518`; its sign-off on both
-revisions and the own checks on the new top are running as this commit
-is written, so the top's figures in the table below are still R3's (T17)
-and are marked so.
+The current commit is not signed off at the top. S11 and E5 gave SIGNOFF
+PASS with 28 checks, and with 29 under `--release`. T18 (flow of
+`71be518`) fails the top's sign-off on both revisions on two items: setup
+at SS misses by 10.1 ps from `res_ready` to the result port's valid flag,
+and one port register, the new head of scan chain 8, is clocked 91.3 ps
+before the port register mean (at most 44.4). Every other check of the
+command that had reported by this commit passed. The table of release 1.0
+below is therefore R3's, and the current layout's figures follow it.
 
 The changed revision carries the customer's change order for low-signal
 pixels, applied as an ECO on the routed slice: 75 cells added, none moved
@@ -34,7 +37,8 @@ empty. What stays open is listed at the end.
 
 ## Targets and measured results
 
-All figures come from the release run R3 at commit `f17b1e1`, from the
+The table gives release 1.0. All figures come from the release run R3 at
+commit `f17b1e1`, from the
 sign-off command's own extraction and timing, recorded in
 `runs/signoff.csv`: the slice from run S9, the top from run T17 (S9's
 views), the changed slice from run E3 and the changed top from T17 with
@@ -64,6 +68,23 @@ are estimates, since the SRAM models are typical-only.
 | full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75; top chains of 6,160 to 6,164 flops through the slices, 4,699 and 801 (own `make scan-shift`, 6 of 6 and 12 of 12 passed) | the same chains, 6 of 6 and 12 of 12 passed (own) | met |
 | bench, gate-level bench, coverage, mutants  | every run passes on RTL and both netlists at both levels; lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | every run of the changed bench passes on the changed RTL and netlists; coverage and mutants as the base | met |
 | change order: at most 300 cells a slice     | | 75 cells added, none moved or removed, all 392 clock nets as routed (own `make eco-cells`) | met |
+
+The current layout, T18 on S11's views with the changed slice E5, from
+`make -j 3 -k signoff SIGNOFF_RECORD=--record` started at 05:39 on
+2026-12-27 ([runs/t18_top_rtl.rst](runs/t18_top_rtl.rst)):
+
+| Target (specification's limit)        | Base revision                               | Changed revision                  | State |
+|---------------------------------------|---------------------------------------------|-----------------------------------|-------|
+| core_clk 888 ps, setup at SS          | slice +19.1 ps; top -10.1 ps, `res_ready` to `u_fit.u_res_out.port_valid[0]`, 25 endpoints | slice +15.4 ps; top -10.1 ps, the same path | not met at the top |
+| hold at FF                            | slice +10.4 ps (+20.1 TT, +31.8 SS); top passed | slice +10.4 ps; top passed | met |
+| port registers within 44.4 ps of the mean | slice 18.8 ps; top 91.3 ps at SS, `u_fit.u_speed_div.triple[1]` behind `scan_in[8]` | slice 19.3 ps; top the same | not met at the top |
+| slew, clock slew                      | slice worst 271.7 ps, clock 49.8 ps at TT; top passed | slice worst 271.1 ps; top passed | met |
+| slice utilization 52 %                | 52.8 % (own) | 52.8 % (own) | met |
+| SLVT at most 25 % of cells            | 0 % at both levels (own) | 0 % at both levels (own) | met |
+| static IR drop (1.0 % slice, 2.0 % top) | slice 0.46 % and 0.66 %; top passed | slice 0.46 % and 0.66 %; top passed | met by level; the own split check had not run |
+| full scan                             | chains of 1,540 to 1,541 and 75 (slice), 6,160 to 6,164, 4,744 and 801 (top), `make scan-shift` passed | passed (own) | met |
+| bench, gate-level bench, coverage, mutants, equivalence, LVS | passed at both levels | passed at both levels | met |
+| flat timing, boundary port skew, IR split (own) | had not run at this commit | had not run | open |
 
 ## Layout of the repository
 
@@ -173,8 +194,8 @@ testbench of twelve runs with tests of each of these and the 128-ensemble
 run beside them, coverage in CI, SDC of both modes at both levels, scan
 stitching, clock trees and routing at both levels, the block outline of
 4.03 to 1, slice sign-off (SIGNOFF PASS, S8, S9 and S11, also with
-`--release`), top sign-off (SIGNOFF PASS, runs T12 to T14, T16 and T17, also with
-`--release` on T14 and T17), incremental routing that fails on any marker
+`--release`), top sign-off of the RTL before the four mends (SIGNOFF PASS, runs T12
+to T14, T16 and T17, also with `--release` on T14 and T17), incremental routing that fails on any marker
 left (`flow/route_procs.tcl`) and a retry from the kept database for a pin
 without access point (`flow/route_again.tcl`), the closing and hold
 stages on the routed top, flat timing, boundary port skew, scan shift,
@@ -188,8 +209,19 @@ checks for `make -j 3`, and release 1.0 at `f17b1e1` (release run R3).
 
 Open:
 
-- Sign-off of T18 on both revisions and the own checks on it: running at
-  this commit (`make -j 3 signoff` from the built stages).
+- T18 fails the top's sign-off on both revisions: setup -10.1 ps at SS
+  from `res_ready` to the result port's valid flag, whose registers are
+  clocked 67 ps before the port register mean and sit behind two HB4
+  hold buffers on the pin's net, and port skew 91.3 ps at the new head of
+  scan chain 8 (`runs/t18_top_rtl.rst`, section 3). The next layout
+  should clock those registers in a group that the hold stage trims
+  toward the mean and repair hold on `res_ready` against it. The own
+  checks that read the top's sign-off (flat timing, boundary port skew,
+  IR split) had not finished at this commit, and `--release` was not run
+  on T18.
+- `flow/route_retry.tcl`'s comment still describes the first form of the
+  retry (the cell's nets routed again, not the cell moved). It was left
+  so that the stages of T18 match the committed scripts.
 - The slice's view step publishes a port register mean that counts
   registers deeper than the ports and lies 25 ps before the port skew
   check's figure at SS (`runs/t13_north_trim.rst`, section 2). The tree
