@@ -135,7 +135,8 @@ sign-off runs. On a fresh clone of `f17b1e1`, with the 128-ensemble runs,
 it passed in 27 minutes at the lowest priority beside the release run R3.
 On a fresh clone of `6743082`, with the mended top RTL and its tests, it
 passed in 28 minutes at the lowest priority beside the top's layout run
-T18.
+T18, and on a fresh clone of `c5ba5d8` in 23 minutes beside T18's
+sign-off.
 
 `make -j 3 signoff` rebuilds both levels to GDS, writes the slice's views
 one corner a session, runs `signoff run` on both levels and the project's
