@@ -107,13 +107,15 @@ port's registers, and the first register of chain 8, in a group that the
 hold stage trims toward the port register mean, as it does for the IQ
 lanes, and then repair hold on ``res_ready`` against that clock.
 
-Every other check of both top runs that had reported when this record was
-written passed: design, bench, coverage, mutants, gate-level simulation,
-equivalence, RTL, structure, crossings, frozen (changed revision, 18 of
-18), placement, macros, grid, routing, LVS, power, IR, corners,
-parasitics, electrical, SDC, constraints and exceptions. DRC, levels,
-goals and the record were still running, so ``runs/signoff.csv`` keeps
-T17's figures for the top and holds S11's and E5's for the slices.
+The command's last lines::
+
+  SIGNOFF FAIL swe_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF FAIL swe_top_eco (not signed off): 27 passed; failed: slack, clocks; not applicable: lock, antenna, rebuilt, faults, record
+
+Every other check passed on both revisions, DRC and LVS among them, and
+the frozen check of the changed revision (18 of 18). ``runs/signoff.csv``
+keeps T17's figures for the top, since a failed run records nothing, and
+holds S11's and E5's for the slices.
 
 The own checks on T18 gave:
 
@@ -124,7 +126,9 @@ scan shift                 pass, chains of 4,744 and 801   pass
 four-state                 pass                            pass
 utilization                52.8 %                          52.8 %
 SLVT share                 0 %                             0 %
-flat timing, port skew,    not finished                    not finished
-IR split
+port skew (own)            fail, 113.7 ps at SS on the     not finished
+                           head of chain 8
+IR split                   pass                            not finished
+flat timing                not finished                    not finished
 =========================  ==============================  ==============================
 

@@ -26,8 +26,8 @@ PASS with 28 checks, and with 29 under `--release`. T18 (flow of
 `71be518`) fails the top's sign-off on both revisions on two items: setup
 at SS misses by 10.1 ps from `res_ready` to the result port's valid flag,
 and one port register, the new head of scan chain 8, is clocked 91.3 ps
-before the port register mean (at most 44.4). Every other check of the
-command that had reported by this commit passed. The table of release 1.0
+before the port register mean (at most 44.4). Both runs ended in
+SIGNOFF FAIL with 27 checks passed and these two failed. The table of release 1.0
 below is therefore R3's, and the current layout's figures follow it.
 
 The changed revision carries the customer's change order for low-signal
@@ -81,10 +81,11 @@ The current layout, T18 on S11's views with the changed slice E5, from
 | slew, clock slew                      | slice worst 271.7 ps, clock 49.8 ps at TT; top passed | slice worst 271.1 ps; top passed | met |
 | slice utilization 52 %                | 52.8 % (own) | 52.8 % (own) | met |
 | SLVT at most 25 % of cells            | 0 % at both levels (own) | 0 % at both levels (own) | met |
-| static IR drop (1.0 % slice, 2.0 % top) | slice 0.46 % and 0.66 %; top passed | slice 0.46 % and 0.66 %; top passed | met by level; the own split check had not run |
+| static IR drop (1.0 % slice, 2.0 % top) | slice 0.46 % and 0.66 %; top passed; split within 3 % a rail (own) | slice 0.46 % and 0.66 %; top passed | met |
 | full scan                             | chains of 1,540 to 1,541 and 75 (slice), 6,160 to 6,164, 4,744 and 801 (top), `make scan-shift` passed | passed (own) | met |
 | bench, gate-level bench, coverage, mutants, equivalence, LVS | passed at both levels | passed at both levels | met |
-| flat timing, boundary port skew, IR split (own) | had not run at this commit | had not run | open |
+| boundary port skew (own) | failed, the head of chain 8 113.7 ps before the mean at SS | not finished | not met |
+| flat timing (own) | not finished at this commit | not finished | open |
 
 ## Layout of the repository
 
@@ -217,9 +218,9 @@ Open:
   scan chain 8 (`runs/t18_top_rtl.rst`, section 3). The next layout
   should clock those registers in a group that the hold stage trims
   toward the mean and repair hold on `res_ready` against it. The own
-  checks that read the top's sign-off (flat timing, boundary port skew,
-  IR split) had not finished at this commit, and `--release` was not run
-  on T18.
+  boundary port skew check fails on the same register (113.7 ps at SS),
+  flat timing and the changed revision's port skew and IR split had not
+  finished at this commit, and `--release` was not run on T18.
 - `flow/route_retry.tcl`'s comment still describes the first form of the
   retry (the cell's nets routed again, not the cell moved). It was left
   so that the stages of T18 match the committed scripts.
