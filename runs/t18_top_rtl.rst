@@ -114,8 +114,8 @@ The command's last lines::
 
 Every other check passed on both revisions, DRC and LVS among them, and
 the frozen check of the changed revision (18 of 18). ``runs/signoff.csv``
-keeps T17's figures for the top, since a failed run records nothing, and
-holds S11's and E5's for the slices.
+now holds T18's figures for the top, which the command recorded although
+the runs failed, and S11's and E5's for the slices.
 
 The own checks on T18 gave:
 

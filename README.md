@@ -39,8 +39,8 @@ empty. What stays open is listed at the end.
 
 The table gives release 1.0. All figures come from the release run R3 at
 commit `f17b1e1`, from the
-sign-off command's own extraction and timing, recorded in
-`runs/signoff.csv`: the slice from run S9, the top from run T17 (S9's
+sign-off command's own extraction and timing, as recorded then in
+`runs/signoff.csv` (which now holds S11's, E5's and T18's): the slice from run S9, the top from run T17 (S9's
 views), the changed slice from run E3 and the changed top from T17 with
 E3's views. Figures marked "own" come from the project's checks in R3 on
 its sign-off outputs. Figures that touch the SRAMs or the slices' views
