@@ -12,6 +12,34 @@ free_shift_paths $::env(SHIFT_DATA_RESETS)
 report_stage "closed, extracted"
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
+# ==============================================================================
+# Input reference at sign-off
+# ==============================================================================
+
+# The SDC counts core_clk's port budgets from the register whose clock
+# arrives nearest the mean of all its registers at every corner loaded.
+# Sign-off loads one corner a run, so at SS it counts from the register
+# nearest the SS mean, while this session, with SS and FF loaded, takes the
+# one nearest both. In run T18 the session's reference arrived 17.5 ps
+# before sign-off's at SS, and sign-off read the input paths from
+# res_ready, iq_data and iq_first that much worse: 25 endpoints under zero,
+# where the stage had read +4.4 ps at worst. The setup repair and the hold
+# buffer recovery below add that distance to their bounds, measured once
+# the clock trims and delay cells below have moved the mean.
+proc reference_shift {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set chosen ""
+  foreach key [lsort [array names ::clock_arrival::chosen core_clk,*]] {
+    set chosen $::clock_arrival::chosen($key)
+  }
+  if {$chosen eq "" || ![dict exists $pins $chosen slow] || ![dict exists $means slow]} {
+    error "no reference pin of core_clk at SS in this session"
+  }
+  set early [expr {[dict get $means slow] - [dict get $pins $chosen slow]}]
+  puts [format "core_clk reference %s: %.1f ps before the mean of its registers at SS" \
+          [get_full_name $chosen] [sta::time_sta_ui $early]]
+  expr {max(0.0, [sta::time_sta_ui $early] * $::late_derate)}
+}
 set block   [ord::get_db_block]
 set before  [net_pins]
 set locked  [lock_placed]
@@ -357,6 +385,126 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   }
 }
 set clock_trimmed [concat $pins_trimmed $groups_trimmed]
+
+# ==============================================================================
+# Port registers off the block's mean
+# ==============================================================================
+
+# The sign-off command holds every register on a port path within 44.4 ps
+# of the mean of those registers at each corner, registers behind logic
+# and behind the scan ports among them. The group trim above moves whole
+# groups, and only groups that face a slice. In run T18 the stitching put
+# a register of the gated fit clock at the head of chain 8, behind
+# scan_in[8], 91 ps before the mean at SS; the other registers on its leaf
+# face no port. A core_clk register on a port path, found here through
+# logic up to the next register, that lies more than PORT_CLOCK_TRIM
+# before the mean of those registers at SS or FF gets a delay cell of its
+# own on its clock pin: the master of the group trim's list that brings it
+# nearest the mean at both corners. Ports held constant in the mode have no
+# port registers.
+proc registers_on_port_paths {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" ||
+        [$bterm getName] in {core_clk ring_clk scan_en scan_mode}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    set seen [dict create]
+    while {[llength $todo]} {
+      set net  [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {!$forward || [[$iterm getMTerm] getName] in {D SI}} {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial] &&
+              ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend todo [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  lmap inst [dict values $found] {expr {[is_core_register $inst] ? $inst : [continue]}}
+}
+
+set path_members [registers_on_port_paths]
+set path_mean_slow [mean_of [lmap inst $path_members {arrival_slow [get_pins [$inst getName]/CLK]}]]
+set path_mean_fast [mean_of [lmap inst $path_members {arrival_fast [get_pins [$inst getName]/CLK]}]]
+puts [format "Registers on port paths %d, mean %.1f ps at SS, %.1f ps at FF" \
+        [llength $path_members] $path_mean_slow $path_mean_fast]
+
+proc path_offset {inst} {
+  set pin [get_pins [$inst getName]/CLK]
+  list [expr {[arrival_slow $pin] - $::path_mean_slow}] [expr {[arrival_fast $pin] - $::path_mean_fast}]
+}
+
+# The kit's SS Liberty gives HB4 about 60 ps in LVT and 105 ps in RVT on
+# one clock pin, so both are offered.
+set port_delay_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                        HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set port_delays {}
+foreach inst $path_members {
+  lassign [path_offset $inst] slow fast
+  if {min($slow, $fast) >= -$::env(PORT_CLOCK_TRIM)} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set source    [$clock_pin getNet]
+  set serial 0
+  while {[$block findInst port_delay_$serial] ne "NULL"} {
+    incr serial
+  }
+  set name  port_delay_$serial
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_delay_masters 0]] $name]
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $net
+  set best_master ""
+  set best_worst  1e9
+  foreach master $port_delay_masters {
+    replace_cell [get_cells $name] $master
+    set worst [tcl::mathfunc::max {*}[lmap offset [path_offset $inst] {expr {abs($offset)}}]]
+    if {$worst < $best_worst} {
+      set best_master $master
+      set best_worst  $worst
+    }
+  }
+  replace_cell [get_cells $name] $best_master
+  lassign [path_offset $inst] after_slow after_fast
+  puts [format "Port register %s: %+.1f ps at SS, %+.1f ps at FF; %s %s on its clock pin, %+.1f and %+.1f ps" \
+          [$inst getName] $slow $fast $name $best_master $after_slow $after_fast]
+  lappend port_delays $name
+}
+puts "Port registers given a delay cell: [llength $port_delays]"
+lappend clock_trimmed {*}$port_delays
+
+set setup_shift [reference_shift]
+puts [format "Setup bounds raised by %.1f ps" $setup_shift]
 if {[llength $clock_trimmed]} {
   set_dont_touch [get_cells $clock_trimmed]
 }
@@ -370,12 +518,15 @@ if {[llength $clock_trimmed]} {
 # (103 ps at SS, 34 ps at FF) sat on the path from iq_first into the IQ
 # scheduler, which then read +0.3 ps of setup at sign-off and -7.2 ps in
 # flat timing, while its hold endpoints kept 42 ps at FF. A hold buffer on
-# a path with less than HOLD_RECOVERY_SETUP of setup slack at SS is taken
-# out where the hold slack through it at FF, less its own delay there, keeps
-# HOLD_RECOVERY_MARGIN. Otherwise an HB buffer takes the smallest HB master
-# that keeps that margin. In the release run the repair below put back an
-# HB4 that had been taken out with 10.9 ps left, and sign-off then read
-# -5.0 ps of setup through it.
+# a path with less than HOLD_RECOVERY_SETUP of setup slack at SS, raised by
+# the reference distance above, is taken out where the hold slack through
+# it at FF, less its own delay there, keeps HOLD_RECOVERY_MARGIN
+# (CROSSING_HOLD_MARGIN more where that path ends at a register capturing a
+# slice output). Otherwise an HB buffer takes the smallest HB master that
+# keeps that margin. In the release run the repair below put back an HB4
+# that had been taken out with 10.9 ps left, and sign-off then read -5.0 ps
+# of setup through it; that margin keeps the repair off these paths. The
+# recovery runs before the repair and again after it.
 proc pin_delay_fast {inst} {
   set input  [get_pins [$inst getName]/A]
   set output [get_pins [$inst getName]/Y]
@@ -384,26 +535,6 @@ proc pin_delay_fast {inst} {
     lappend delays [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
   }
   tcl::mathfunc::max {*}$delays
-}
-
-# Candidates first, since a new search frees the paths of the last one
-set candidates [dict create]
-foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 200 \
-                -endpoint_path_count 1 -slack_max $::env(HOLD_RECOVERY_SETUP)] {
-  set endpoint [get_full_name [get_property $path endpoint]]
-  set slack    [get_property $path slack]
-  foreach point [get_property $path points] {
-    set pin  [get_property $point pin]
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {[regexp {^hold} [$inst getName]] && [is_repeater $inst] &&
-        [get_property $pin direction] eq "output" && ![dict exists $candidates [$inst getName]]} {
-      dict set candidates [$inst getName] [list $endpoint $slack]
-    }
-  }
 }
 
 # One at a time, each judged with the ones before it gone. The buffer's
@@ -422,51 +553,109 @@ proc remove_repeater {inst} {
   odb::dbNet_destroy $output
 }
 
-set hold_removed {}
-set hold_resized {}
-dict for {name found} $candidates {
-  set inst   [$block findInst $name]
-  set output [[$inst findITerm Y] getNet]
-  if {[llength [$output getBTerms]] || [$output isSpecial]} {
-    continue
-  }
-  set hold [find_timing_paths -scenes fast -path_delay min -through [get_pins $name/Y]]
-  if {$hold eq ""} {
-    continue
-  }
-  set hold_slack [get_property $hold slack]
-  set delay      [pin_delay_fast $inst]
-  puts [format "Hold buffer %s (%s) on a path to %s: setup %+.1f ps, hold %+.1f ps through it, %.1f ps at FF" \
-          $name [[$inst getMaster] getName] {*}$found $hold_slack $delay]
-  if {$hold_slack - $delay >= $::env(HOLD_RECOVERY_MARGIN)} {
-    set locked [lmap other $locked {expr {$other eq $inst ? [continue] : $other}}]
-    remove_repeater $inst
-    lappend hold_removed $name
-    continue
-  }
-
-  set original [[$inst getMaster] getName]
-  if {![regexp {^HB([2-4])xp67_} $original -> size]} {
-    continue
-  }
-  set kept $original
-  for {set smaller 1} {$smaller < $size} {incr smaller} {
-    set master [regsub {^HB[2-4]} $original "HB$smaller"]
-    replace_cell [get_cells $name] $master
-    set trial [get_property [find_timing_paths -scenes fast -path_delay min -through [get_pins $name/Y]] slack]
-    if {$trial >= $::env(HOLD_RECOVERY_MARGIN)} {
-      set kept $master
-      puts [format "Hold buffer %s to %s: hold %+.1f ps through it" $name $master $trial]
-      break
+# Registers that capture a slice output through repeaters, which the hold
+# repair gives CROSSING_HOLD_MARGIN more; a hold buffer whose worst hold
+# path ends at one keeps that margin too.
+proc crossing_registers {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [loads_through [$iterm getNet] is_repeater is_flip_flop] {
+          dict set found [[$load getInst] getName] 1
+        }
+      }
     }
   }
-  replace_cell [get_cells $name] $kept
-  if {$kept ne $original} {
-    lappend hold_resized $name
-  }
+  return $found
 }
-puts "Hold buffers taken out: [llength $hold_removed] ([join $hold_removed])"
-puts "Hold buffers made smaller: [llength $hold_resized] ([join $hold_resized])"
+set crossing_set [crossing_registers]
+
+# The search takes every endpoint under the setup bound: in run T18 more
+# than 200 endpoints lay under it, and an HB4 on the path from res_ready
+# was not looked at.
+proc recover_hold_buffers {pass} {
+  global locked hold_removed hold_resized crossing_set
+  set removed {}
+  set resized {}
+  # Candidates first, since a new search frees the paths of the last one
+  set candidates [dict create]
+  foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max [expr {$::env(HOLD_RECOVERY_SETUP) + $::setup_shift}]] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack    [get_property $path slack]
+    foreach point [get_property $path points] {
+      set pin  [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[regexp {^hold} [$inst getName]] && [is_repeater $inst] &&
+          [get_property $pin direction] eq "output" && ![dict exists $candidates [$inst getName]]} {
+        dict set candidates [$inst getName] [list $endpoint $slack]
+      }
+    }
+  }
+
+  dict for {name found} $candidates {
+    set inst   [[ord::get_db_block] findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] || [$output isSpecial]} {
+      continue
+    }
+    set hold [find_timing_paths -scenes fast -path_delay min -through [get_pins $name/Y]]
+    if {$hold eq ""} {
+      continue
+    }
+    set hold_slack [get_property $hold slack]
+    set hold_end   [get_cells -quiet -of_objects [get_property $hold endpoint]]
+    set margin     $::env(HOLD_RECOVERY_MARGIN)
+    if {$hold_end ne "" && [dict exists $crossing_set [[sta::sta_to_db_inst $hold_end] getName]]} {
+      set margin [expr {$margin + $::env(CROSSING_HOLD_MARGIN)}]
+    }
+    set delay      [pin_delay_fast $inst]
+    puts [format "Hold buffer %s (%s) on a path to %s: setup %+.1f ps, hold %+.1f ps through it, %.1f ps at FF" \
+            $name [[$inst getMaster] getName] {*}$found $hold_slack $delay]
+    if {$hold_slack - $delay >= $margin} {
+      set locked [lmap other $locked {expr {$other eq $inst ? [continue] : $other}}]
+      remove_repeater $inst
+      lappend removed $name
+      continue
+    }
+
+    set original [[$inst getMaster] getName]
+    if {![regexp {^HB([2-4])xp67_} $original -> size]} {
+      continue
+    }
+    set kept $original
+    for {set smaller 1} {$smaller < $size} {incr smaller} {
+      set master [regsub {^HB[2-4]} $original "HB$smaller"]
+      replace_cell [get_cells $name] $master
+      set trial [get_property [find_timing_paths -scenes fast -path_delay min -through [get_pins $name/Y]] slack]
+      if {$trial >= $margin} {
+        set kept $master
+        puts [format "Hold buffer %s to %s: hold %+.1f ps through it" $name $master $trial]
+        break
+      }
+    }
+    replace_cell [get_cells $name] $kept
+    if {$kept ne $original} {
+      lappend resized $name
+    }
+  }
+  puts "Hold buffers taken out, $pass: [llength $removed] ([join $removed])"
+  puts "Hold buffers made smaller, $pass: [llength $resized] ([join $resized])"
+  lappend hold_removed {*}$removed
+  lappend hold_resized {*}$resized
+}
+
+set hold_removed {}
+set hold_resized {}
+recover_hold_buffers "before repair"
 
 # ==============================================================================
 # Repair on routed parasitics
@@ -482,12 +671,74 @@ puts "Hold buffers made smaller: [llength $hold_resized] ([join $hold_resized])"
 # the registers that capture a slice output keep the closing stage's extra
 # hold margin.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -repair_tns 100 \
+repair_timing -setup -setup_margin [expr {$::env(HOLD_SETUP_MARGIN) + $setup_shift}] -repair_tns 100 \
               -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*]
 set hold_before [instance_names]
 repair_hold_crossings
 report_hold_buffers "hold buffers by endpoint" $hold_before
+
+# A register given a delay cell above is clocked up to 45 ps later at FF.
+# In a trial on T18's closing database the hold repair stopped with
+# triple[1]'s scan input at +5.3 ps (RSZ-0064), its margin unmet, though
+# the pin's net had only that load. Each data pin of such a register
+# under FIX_HOLD_MARGIN gets a hold cell of its own beside it: the
+# smallest HB master that meets the margin.
+set hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc pin_hold_slack {name pin} {
+  set paths [find_timing_paths -scenes fast -path_delay min -to [get_pins $name/$pin]]
+  if {$paths eq ""} {
+    return 1e9
+  }
+  tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
+}
+set port_holds {}
+foreach name $port_delays {
+  set inst [[[[$block findInst $name] findITerm Y] getNet] getITerms]
+  set inst [lindex [lmap iterm $inst {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  foreach pin {D SI} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [pin_hold_slack [$inst getName] $pin]
+    if {$slack >= $::env(FIX_HOLD_MARGIN)} {
+      continue
+    }
+    set serial 0
+    while {[$block findInst hold_port_$serial] ne "NULL"} {
+      incr serial
+    }
+    set cell   hold_port_$serial
+    set source [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hold_masters 0]] $cell]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${cell}_net]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set kept [lindex $hold_masters end]
+    foreach master $hold_masters {
+      replace_cell [get_cells $cell] $master
+      if {[pin_hold_slack [$inst getName] $pin] >= $::env(FIX_HOLD_MARGIN)} {
+        set kept $master
+        break
+      }
+    }
+    replace_cell [get_cells $cell] $kept
+    puts [format "Hold at %s/%s %+.1f ps: %s %s before it, %+.1f ps" \
+            [$inst getName] $pin $slack $cell $kept [pin_hold_slack [$inst getName] $pin]]
+    lappend port_holds $cell
+  }
+}
+
+# The hold repair takes setup slack down to zero on the stage's extraction,
+# which read the path from res_ready 14.5 ps better than sign-off in run
+# T18, where the repair had put a second HB4 on it. Its buffers on short
+# setup paths are looked at once more, with the same bounds.
+recover_hold_buffers "after repair"
 if {[llength $wide_nets] > 0} {
   unset_dont_touch [get_nets $wide_nets]
   unset_dont_touch $wide_drivers

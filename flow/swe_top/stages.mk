@@ -45,6 +45,11 @@ export SLICE_PIN_TRIM = 10
 # a few ps once its nets are routed again.
 export BOUNDARY_CLOCK_TRIM = 35
 
+# A register on a port path this many ps before the mean of those registers
+# at SS or FF gets a delay cell of its own on its clock pin in the hold
+# stage. The limit is 44.4 ps.
+export PORT_CLOCK_TRIM = 35
+
 # Hold buffers on paths with less setup slack than this at SS are taken out
 # in the hold stage where hold allows. The stage read the iq_first path
 # 13 ps better than sign-off in run T13.
@@ -57,6 +62,12 @@ export HOLD_RECOVERY_MARGIN = 15
 # The closing stage's setup margin: repair before routing read +0.1 ps in
 # run T10, with no room for the rerouted nets
 export CLOSE_SETUP_MARGIN = 5
+
+# The hold stage's setup margin, on top of the distance between its input
+# reference and sign-off's (flow/hold_eco.tcl): the routing of the stage's
+# nets moves setup by a few ps, and the closing stage's margin of 5 ps left
+# sign-off at -1.8 ps on the path from iq_first in run T18.
+export HOLD_SETUP_MARGIN = 15
 
 # Extra hold margin of the closing stage at registers that capture a slice
 # output: flat timing (run T9 with S8) read these crossings up to 12.7 ps
