@@ -839,7 +839,7 @@ repair, which would otherwise buffer them on the narrow wires' parasitics
 (run T11). A wide clock net moves its group's arrival once routed, so the
 hold stage repairs hold once more on the closing stage's extracted result
 and routes only the changed nets again (run T12). Before that repair it
-trims the clock once more, in two steps, and takes out hold buffers that
+trims the clock once more, in three steps, and takes out hold buffers that
 the routed paths no longer need.
 
 The first step balances the slice pins. The timing ECO stage delays a
@@ -869,18 +869,49 @@ reference, at SS or FF, has up to three of the delay buffers of its chain
 changed to the master (BUFx4f, or HB1 to HB4) that brings the group
 nearest.
 
+The third step moves single registers. The sign-off command holds every
+register on a port path within 44.4 ps of the mean of those registers,
+registers behind logic and behind the scan ports among them, and the
+group trim moves only whole groups that face a slice. In run T18 the
+stitching put a register of the gated fit clock at the head of scan chain
+8, behind ``scan_in[8]``, 91 ps before that mean at SS, on a leaf whose
+other registers face no port. The hold stage therefore finds the
+``core_clk`` registers on port paths through logic up to the next
+register, and gives each one that lies more than 35 ps before their mean,
+at SS or FF, a delay cell of its own on its clock pin: the hold buffer
+master, HB1 to HB4 in LVT or RVT, that brings it nearest the mean at both
+corners. A data pin of such a register that is then left under the hold
+margin gets a hold buffer of its own beside it, since the hold repair
+stopped short of its margin there in a trial.
+
+The SDC counts the ports' budgets from the register whose clock arrives
+nearest the mean of all the clock's registers at every corner loaded. The
+sign-off command loads one corner a run and so counts from the register
+nearest the SS mean at SS, while the stage, with SS and FF loaded, takes
+the one nearest both, and its clock trims move the mean after the SDC is
+read. In run T18 the stage's reference arrived 17.5 ps before sign-off's
+at SS, and sign-off read 25 input paths (``res_ready``, lanes 2 and 6 of
+``iq_data``, ``iq_first``) below zero where the stage had read +4.4 ps at
+worst. After the trims, the stage measures that distance and adds it to
+its setup repair margin of 15 ps and to the setup bound of the hold buffer
+recovery below.
+
 The closing stage repairs hold before its last routing, and some of its
 hold buffers are more than the routed paths need. In run T13 an HB4 of 103
 ps at SS sat on the path from ``iq_first`` into the IQ scheduler, which read
 +0.3 ps of setup at sign-off and -7.2 ps in flat timing. A hold buffer on a
-path with less than 30 ps of setup slack at SS is taken out, one at a time,
-where the hold slack through it at FF, less its own delay there, keeps 15
-ps. That is the repair's 10 ps margin and 5 ps for the rerouted nets. An
-HB buffer that cannot go takes the smallest HB master that keeps the same
-15 ps. A buffer taken out with less left is put back by the repair, as
-happened on the ``iq_valid`` path of the release run R1. The hold repair
-that follows puts back what the endpoints still need and keeps the closing
-stage's extra margin at the registers that capture a slice output.
+path with less than 30 ps of setup slack at SS, plus the reference distance
+above, is taken out, one at a time, where the hold slack through it at FF,
+less its own delay there, keeps 15 ps. That is the repair's 10 ps margin
+and 5 ps for the rerouted nets; a path that ends at a register capturing a
+slice output keeps 15 ps more. An HB buffer that cannot go takes the
+smallest HB master that keeps the same margin. A buffer taken out with less
+left is put back by the repair, as happened on the ``iq_valid`` path of the
+release run R1. The hold repair that follows puts back what the endpoints
+still need and keeps the closing stage's extra margin at the registers
+that capture a slice output. That repair may spend setup down to zero on
+the stage's view, and in run T18 it put a second HB4 on ``res_ready``, so
+the recovery runs once more after it, on every endpoint under the bound.
 
 9 Throughput
 ============

@@ -42,7 +42,7 @@ FORCE:
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-grt
 .PHONY: slice-route slice-eco slice-final slice-abstract slice-ci
-.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-eco top-fix top-close top-hold top-final
+.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-eco top-fix top-close top-hold top-setup top-final
 .PHONY: flow-pictures
 
 # ==============================================================================
@@ -213,6 +213,7 @@ $(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.t
 # The slice's port figures are made here on first use, ahead of their hash.
 $(STAMPS)/top_hold.sha: | $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv
 
+$(eval $(call stamp_rule,top_setup,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/setup_eco.tcl,$(TOP_STAGES),SETUP_REPEATER_BOUND|REPEATER_SPAN|REPEATER_MASTER|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl $(PROJECT_ROOT)/flow/gds_stable.py $(SLICE_OUT)/final.gds,$(TOP_STAGES),NONE))
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb
@@ -227,6 +228,7 @@ top-eco:          $(TOP_RESULTS)/5_2_eco.odb
 top-fix:          $(TOP_RESULTS)/5_3_fix.odb
 top-close:        $(TOP_RESULTS)/5_4_close.odb
 top-hold:         $(TOP_RESULTS)/5_5_hold.odb
+top-setup:        $(TOP_RESULTS)/5_6_setup.odb
 top-final:        $(TOP_OUT)/final.odb
 
 # Synthesis, the slices by their views
@@ -306,8 +308,15 @@ $(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_close.odb $(STAMPS)/top_hold.sha
 	  $(call ROUTE_AGAIN,5_5_hold)
 	test -f $@
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_5_hold.odb $(STAMPS)/top_final.sha
-	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_5_hold
+# Repeaters on the long wires of the paths still short of setup (run T19)
+$(TOP_RESULTS)/5_6_setup.odb: $(TOP_RESULTS)/5_5_hold.odb $(STAMPS)/top_setup.sha
+	$(call TOP_RUN,extract.tcl,5_6_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_5_hold
+	$(call TOP_RUN,setup_eco.tcl,5_6_setup) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_5_hold ECO_OUTPUT=5_6_setup || \
+	  $(call ROUTE_AGAIN,5_6_setup)
+	test -f $@
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_6_setup.odb $(STAMPS)/top_final.sha
+	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_6_setup
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(SLICE_OUT)/final.gds
 	klayout -zz -r $(PROJECT_ROOT)/flow/gds_stable.py -rd gds=$(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb

@@ -69,6 +69,14 @@ export CLOSE_SETUP_MARGIN = 5
 # sign-off at -1.8 ps on the path from iq_first in run T18.
 export HOLD_SETUP_MARGIN = 15
 
+# Last setup stage on the held top: a net of a path with less setup slack
+# than this at SS, whose driver lies farther than REPEATER_SPAN um from the
+# middle of its loads, gets a repeater half way. The hold stage's
+# extraction read 16.3 ps more than sign-off on the input paths in run T19.
+export SETUP_REPEATER_BOUND = 40
+export REPEATER_SPAN        = 100
+export REPEATER_MASTER      = BUFx12f_ASAP7_75t_L
+
 # Extra hold margin of the closing stage at registers that capture a slice
 # output: flat timing (run T9 with S8) read these crossings up to 12.7 ps
 # worse at FF than the top did with the slice's timing view
