@@ -913,6 +913,15 @@ that capture a slice output. That repair may spend setup down to zero on
 the stage's view, and in run T18 it put a second HB4 on ``res_ready``, so
 the recovery runs once more after it, on every endpoint under the bound.
 
+The hold stage repairs setup by sizing alone, and a long wire on a short
+setup path stays as it is. In run T19 the input buffer of ``iq_first``, at
+x = 40 um, drove 150 um of wire to the IQ scheduler, and sign-off read
+-5.7 ps at SS into its beat counter. A last stage therefore puts a
+BUFx12f repeater half way along each net of a path with less than 40 ps of
+setup slack at SS whose driver lies more than 100 um from the middle of its
+loads, legalizes it and routes the changed nets alone again. Port nets and
+clock nets are left as they are.
+
 9 Throughput
 ============
 

@@ -53,6 +53,8 @@ T17   swe_top     signoff run     +23.6        0            +10.0       0       
 S11   swe_slice   signoff run     +19.1        0            +10.4       0         0      54,904    7,267 um2
 E5    swe_slice   signoff run     +15.4        0            +10.4       0         0      54,979    7,275 um2
 T18   swe_top     signoff run     -10.1        -122.4       met         0         n/a    n/a       n/a
+T19   swe_top     signoff, part   -5.7         -10.4        met         0         n/a    n/a       n/a
+T20   swe_top     signoff run     +13.8        0            +7.0        0         0      27,081    3,838 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -110,7 +112,12 @@ routing not repeated exactly. T18 is the top with the mended result port,
 crossings and port closing registers (RTL of 2eb2099, flow of 71be518) on
 S11's views (``runs/t18_top_rtl.rst``); its figures are the sign-off
 command's failed setup item and the hold items that passed, read from the
-make's log before the command had written its report.
+make's log before the command had written its report. T19 is T18 again
+from its closing database with the hold stage of e4a7337, and T20 is T19's
+held database with the setup stage of 85f410b
+(``runs/t19_t20_port_delay.rst``). T19's runs were stopped after the
+slack item had failed; its figures are that item's line. T20's hold is
+the shift mode's at FF (functional mode +10.1 ps).
 
 2 Records
 =========
@@ -164,6 +171,11 @@ make's log before the command had written its report.
   replaced machine (S11, E5), the top laid out again for the mended result
   port and crossings (T18), the router's stop on a pin without access
   point and the cell moved for it, and T18's sign-off on both revisions.
+* ``t19_t20_port_delay.rst``: the causes of T18's misses (a chain head on
+  a leaf that faces no port, and an input reference 17.5 ps apart from
+  sign-off's), the hold stage's delay cell, second recovery and raised
+  setup bounds (T19), the repeater on ``iq_first``'s wire (T20), and
+  T20's sign-off on both revisions.
 
 3 Report excerpts
 =================
@@ -190,7 +202,9 @@ top's run on T13 merged with E2. ``swe_top_T14.txt`` and
 come from the release run R1, and ``swe_top_T16.txt`` from T16's run.
 ``swe_top_T17.txt`` and ``swe_top_eco_T17.txt`` come from the release run
 R2. ``swe_slice_S11.txt`` and ``swe_slice_eco_E5.txt`` come from the runs
-of S11 and E5 (layout of ``42a7940``).
+of S11 and E5 (layout of ``42a7940``), and ``swe_top_T20.txt`` and
+``swe_top_eco_T20.txt`` from T20's runs on both revisions (layout of
+``85f410b``).
 
 4 Release runs
 ==============

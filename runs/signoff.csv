@@ -28,19 +28,19 @@ swe_slice_eco,synth_cells,50519
 swe_slice_eco,timed_endpoints,26288
 swe_slice_eco,wire_length_um,256535
 swe_top,bench_push_cycles,43139
-swe_top,cell_area_um2,3838.61
+swe_top,cell_area_um2,3838.1
 swe_top,core_area_um2,200200
 swe_top,die_area_um2,201172
 swe_top,excepted_endpoints,658
 swe_top,exceptions,22
-swe_top,hold_slack_ns,0.007336
+swe_top,hold_slack_ns,0.006997
 swe_top,max_delays_ns,12.888
 swe_top,period_ns,0.888
-swe_top,power_mw,459.941
-swe_top,setup_slack_ns,-0.010144
+swe_top,power_mw,459.94
+swe_top,setup_slack_ns,0.013829
 swe_top,synth_cells,24094
 swe_top,timed_endpoints,21276
-swe_top,wire_length_um,209520
+swe_top,wire_length_um,209503
 swe_top_eco,bench_push_cycles,43139
 swe_top_eco,cell_area_um2,3825.49
 swe_top_eco,core_area_um2,200200

@@ -71,8 +71,8 @@ export HOLD_SETUP_MARGIN = 15
 
 # Last setup stage on the held top: a net of a path with less setup slack
 # than this at SS, whose driver lies farther than REPEATER_SPAN um from the
-# middle of its loads, gets a repeater half way. The hold stage's
-# extraction read 16.3 ps more than sign-off on the input paths in run T19.
+# middle of its loads, gets a repeater half way. On T19's held database
+# this stage read the worst path at -5.8 ps, and sign-off at -5.7 ps.
 export SETUP_REPEATER_BOUND = 40
 export REPEATER_SPAN        = 100
 export REPEATER_MASTER      = BUFx12f_ASAP7_75t_L

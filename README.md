@@ -10,25 +10,29 @@ sit in one row under the block top `swe_top`.
 ![swe_top: eight slices with their five SRAM macros each, the channels, the west region and the two strips](runs/pictures/swe_top_layout.png)
 
 Release 1.0 was commit `f17b1e1` (release run R3,
-[runs/r3_release.rst](runs/r3_release.rst)). Since then the top's RTL has
-been mended in four places: the result stream is a plain valid/ready
-stream again, a ring reset of any length hands the core the scale
-registers' reset values, the core reset no longer stops or tears the
-status crossing, and `iq_ready`, `res_valid` and `ring_out_valid` change
-only on clock edges after a reset pin falls. The bench tests each of these
-(`doc/verification.rst`), and the top was laid out again (run T18) on the
-slice and change order built again on a replaced machine (runs S11 and
-E5), [runs/t18_top_rtl.rst](runs/t18_top_rtl.rst). The slice and the
-change order are unchanged.
+[runs/r3_release.rst](runs/r3_release.rst), which gives its figures).
+Since then the top's RTL has been mended in four places: the result
+stream is a plain valid/ready stream again, a ring reset of any length
+hands the core the scale registers' reset values, the core reset no
+longer stops or tears the status crossing, and `iq_ready`, `res_valid` and
+`ring_out_valid` change only on clock edges after a reset pin falls. The
+bench tests each of these (`doc/verification.rst`). The slice and the
+change order are unchanged; they were built again on a replaced machine
+(runs S11 and E5). The top was laid out again for the mended RTL: T18
+([runs/t18_top_rtl.rst](runs/t18_top_rtl.rst)) missed setup and port
+skew, and T19 and T20
+([runs/t19_t20_port_delay.rst](runs/t19_t20_port_delay.rst)) are T18
+again from its closing stage, with a delay cell for the register at the
+head of scan chain 8, a second hold buffer recovery and setup bounds
+raised by the distance between the flow's input reference and sign-off's
+(T19), and a repeater on the long wire from `iq_first` (T20).
 
-The current commit is not signed off at the top. S11 and E5 gave SIGNOFF
-PASS with 28 checks, and with 29 under `--release`. T18 (flow of
-`71be518`) fails the top's sign-off on both revisions on two items: setup
-at SS misses by 10.1 ps from `res_ready` to the result port's valid flag,
-and one port register, the new head of scan chain 8, is clocked 91.3 ps
-before the port register mean (at most 44.4). Both runs ended in
-SIGNOFF FAIL with 27 checks passed and these two failed. The table of release 1.0
-below is therefore R3's, and the current layout's figures follow it.
+T20 (layout of commit `85f410b`) is signed off at both levels on both
+revisions: `SIGNOFF PASS swe_top: 29 passed` and `SIGNOFF PASS
+swe_top_eco: 29 passed`, on S11 (`SIGNOFF PASS swe_slice: 28 passed`) and
+E5 (`SIGNOFF PASS swe_slice_eco: 28 passed`). The project's own checks
+pass on both revisions, as the table says. `--release` ran on S11 and E5
+(29 passed each) in the last session; on T20 see the table's last rows.
 
 The changed revision carries the customer's change order for low-signal
 pixels, applied as an ECO on the routed slice: 75 cells added, none moved
@@ -37,26 +41,30 @@ empty. What stays open is listed at the end.
 
 ## Targets and measured results
 
-The table gives release 1.0. All figures come from the release run R3 at
-commit `f17b1e1`, from the
-sign-off command's own extraction and timing, as recorded then in
-`runs/signoff.csv` (which now holds S11's, E5's and T18's): the slice from run S9, the top from run T17 (S9's
-views), the changed slice from run E3 and the changed top from T17 with
-E3's views. Figures marked "own" come from the project's checks in R3 on
-its sign-off outputs. Figures that touch the SRAMs or the slices' views
-are estimates, since the SRAM models are typical-only.
+The table gives the current layout: the slice S11, the top T20 on S11's
+views, the changed slice E5 and T20 merged with E5, from
+`make -j 3 -k signoff SIGNOFF_RECORD=--record` at commit `85f410b`
+(09:32 to 12:39 on 2026-12-27; its summary lists all 20 steps as passed,
+four of them, the slice's sign-off, the change order's cell count and
+slice sign-off and the 128-ensemble run, from their runs of 01:00 to 03:24
+that day at `42a7940`, taken with `-o` since neither level had changed).
+The top's figures are the sign-off command's, on its own extraction, as
+recorded in `runs/signoff.csv`; the slices' come from S11's and E5's
+records. Figures marked "own" come from the project's checks on the
+command's outputs. Figures that touch the SRAMs or the slices' views are
+estimates, since the SRAM models are typical-only.
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 | Target (specification's limit)              | Base revision                              | Changed revision                           | State |
 |---------------------------------------------|--------------------------------------------|--------------------------------------------|-------|
-| core_clk 888 ps, setup at SS                | slice +19.3 ps; top +23.6 ps; flat +19.3 ps inside `u_slice2` (own) | slice +14.1 ps; top +23.6 ps; flat +14.1 ps inside the changed slices (own) | met |
-| hold at FF (and TT, SS)                     | slice +10.7 ps at FF (+20.0 TT, +31.5 SS); top +10.0 ps at FF (+16.4 TT, +21.9 SS); flat +3.7 ps at FF, a crossing from `u_slice4` (own) | slice +10.7 ps at FF (+20.4 TT, +31.9 SS); top +10.0 ps at FF; flat +4.2 ps at FF, the same crossing (own) | met |
-| port registers within 44.4 ps of the mean   | slice 18.5 ps; top 33.8 ps at SS, IQ lane 6; across the slice boundary at most 38.2 ps at SS (own) | slice 19.0 ps; top 33.8 ps; across the slice boundary at most 38.3 ps at SS (own) | met |
-| slew within Liberty's limits                | slice met; top met, worst 268.1 ps against 320 | slice met, worst 266.3 ps; top met | met |
-| clock slew 60 ps at TT                      | slice 50.0 ps; top 38.4 ps | slice 50.0 ps; top 38.4 ps | met |
+| core_clk 888 ps, setup at SS                | slice +19.1 ps; top +13.8 ps, `iq_valid` to `u_iq_sched.beat_frame[2]`; flat +7.1 ps into `u_iq_sched.beat_frame[2]` (own) | slice +15.4 ps; top +13.8 ps; flat +6.3 ps into the same register (own) | met |
+| hold at FF (and TT, SS)                     | slice +10.4 ps at FF (+20.1 TT, +31.8 SS); top +7.0 ps at FF in shift mode (`scan_in[9]` into slice 0), +10.1 ps in functional mode (+16.9 TT, +30.0 SS); flat +0.3 ps at FF, the crossing from `u_slice2`'s `dly_valid` (own) | slice +10.4 ps at FF; top +10.1 ps at FF in functional mode, +5.5 ps in shift mode; flat +0.6 ps at FF, the same crossing (own) | met |
+| port registers within 44.4 ps of the mean   | slice 18.8 ps; top 36.2 ps; across the slice boundary at most 38.1 ps at SS, `u_slice0` (own) | slice 19.3 ps; top 36.2 ps; across the slice boundary at most 38.4 ps at SS (own) | met |
+| slew within Liberty's limits                | slice worst 271.7 ps against 320; top met | slice worst 271.1 ps; top met | met |
+| clock slew 60 ps at TT                      | slice 49.8 ps; top 37.1 ps | slice 49.8 ps; top 37.1 ps | met |
 | push every 43,500 cycles or fewer           | 43,139 cycles (bench workload) | 43,139 cycles | met |
 | slice size 26,000 cells (limit 52,000)      | 54,904 placed cells, 51,114 synthesized (48,640 logic), LAG_MACS = 8 | 54,979 placed cells | within the synthesis limit, twice the estimate |
-| top's own size 15,000 cells (limit 30,000)  | 23,816 synthesized cells, 26,865 placed | the same cells (frozen) | synthesized within the limit |
+| top's own size 15,000 cells (limit 30,000)  | 24,094 synthesized cells (22,923 logic), 27,081 placed | the same cells (frozen) | synthesized within the limit |
 | slice utilization 52 %                      | 52.8 % (own); 7,266.7 um2 of cells | 52.8 % (own); 7,274.6 um2 | met within 5 points |
 | slice die area at most 20,400 um2           | 20,340 um2 | 20,340 um2 | met |
 | block die area at most 202,000 um2          | 201,172 um2 | 201,172 um2 | met |
@@ -64,28 +72,11 @@ are estimates, since the SRAM models are typical-only.
 | channels of 10 um at most                   | 9.396 um, kept free of signal wires | the same | met |
 | SLVT at most 25 % of cells                  | 0 % at both levels (own) | 0 % at both levels (own) | met |
 | routing M2 to M6 (slice), M2 to M7 (top)    | 0 router markers, DRC and LVS clean at both levels | the same | met |
-| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.46 % (VDD) and 0.66 % (VSS), top 1.70 % and 1.57 %, together 2.16 % and 2.22 % at 459.9 mW with the slices (own) | together 2.16 % and 2.22 % at 460.0 mW (own) | met |
-| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75; top chains of 6,160 to 6,164 flops through the slices, 4,699 and 801 (own `make scan-shift`, 6 of 6 and 12 of 12 passed) | the same chains, 6 of 6 and 12 of 12 passed (own) | met |
+| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.46 % (VDD) and 0.66 % (VSS), top 1.75 % and 1.56 %, together 2.201 % and 2.215 % at 459.9 mW with the slices (own) | together 2.202 % and 2.215 % at 460.0 mW (own) | met |
+| full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75; top chains of 6,160 to 6,164 flops through the slices, 4,744 and 801 (own `make scan-shift`, 6 of 6 and 12 of 12 passed) | the same chains, passed (own) | met |
 | bench, gate-level bench, coverage, mutants  | every run passes on RTL and both netlists at both levels; lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | every run of the changed bench passes on the changed RTL and netlists; coverage and mutants as the base | met |
-| change order: at most 300 cells a slice     | | 75 cells added, none moved or removed, all 392 clock nets as routed (own `make eco-cells`) | met |
-
-The current layout, T18 on S11's views with the changed slice E5, from
-`make -j 3 -k signoff SIGNOFF_RECORD=--record` started at 05:39 on
-2026-12-27 ([runs/t18_top_rtl.rst](runs/t18_top_rtl.rst)):
-
-| Target (specification's limit)        | Base revision                               | Changed revision                  | State |
-|---------------------------------------|---------------------------------------------|-----------------------------------|-------|
-| core_clk 888 ps, setup at SS          | slice +19.1 ps; top -10.1 ps, `res_ready` to `u_fit.u_res_out.port_valid[0]`, 25 endpoints | slice +15.4 ps; top -10.1 ps, the same path | not met at the top |
-| hold at FF                            | slice +10.4 ps (+20.1 TT, +31.8 SS); top passed | slice +10.4 ps; top passed | met |
-| port registers within 44.4 ps of the mean | slice 18.8 ps; top 91.3 ps at SS, `u_fit.u_speed_div.triple[1]` behind `scan_in[8]` | slice 19.3 ps; top the same | not met at the top |
-| slew, clock slew                      | slice worst 271.7 ps, clock 49.8 ps at TT; top passed | slice worst 271.1 ps; top passed | met |
-| slice utilization 52 %                | 52.8 % (own) | 52.8 % (own) | met |
-| SLVT at most 25 % of cells            | 0 % at both levels (own) | 0 % at both levels (own) | met |
-| static IR drop (1.0 % slice, 2.0 % top) | slice 0.46 % and 0.66 %; top passed; split within 3 % a rail (own) | slice 0.46 % and 0.66 %; top passed | met |
-| full scan                             | chains of 1,540 to 1,541 and 75 (slice), 6,160 to 6,164, 4,744 and 801 (top), `make scan-shift` passed | passed (own) | met |
-| bench, gate-level bench, coverage, mutants, equivalence, LVS | passed at both levels | passed at both levels | met |
-| boundary port skew (own) | failed, the head of chain 8 113.7 ps before the mean at SS | not finished | not met |
-| flat timing (own) | not finished at this commit | not finished | open |
+| change order: at most 300 cells a slice     | | 75 cells added, none moved or removed, all 392 clock nets as routed (own `make eco-cells`, E5) | met |
+| `--release` on T20                          | started at 11:51, not finished at this commit | started at 11:59, not finished at this commit | open |
 
 ## Layout of the repository
 
@@ -167,9 +158,11 @@ of clock-group correction and repair, routed again in full), `top-fix`
 (repair of the round's extracted result, with only the changed nets routed
 again), `top-close` (driver sizing, wide wires and the lane clock trim on
 the fix stage's extracted result), `top-hold` (slice pin balance,
-boundary clock trim, hold buffer recovery and hold repair on the closing
-stage's extracted result, with only the changed nets routed again),
-`top-final`, `flow-pictures`, `views`. The fix, closing and hold stages
+boundary clock trim, a delay cell for a port register far before the
+mean, hold buffer recovery before and after the hold repair, on the
+closing stage's extracted result, with only the changed nets routed
+again), `top-setup` (a repeater half way on long wires of paths still
+short of setup, run T20), `top-final`, `flow-pictures`, `views`. The fix, closing, hold and setup stages
 keep their repaired database before routing, and a stage that the router
 stops on a pin without access point (DRT-1231) is routed again from it in
 a new session, with the named cell moved two sites along its row
@@ -197,10 +190,12 @@ run beside them, coverage in CI, SDC of both modes at both levels, scan
 stitching, clock trees and routing at both levels, the block outline of
 4.03 to 1, slice sign-off (SIGNOFF PASS, S8, S9 and S11, also with
 `--release`), top sign-off of the RTL before the four mends (SIGNOFF PASS, runs T12
-to T14, T16 and T17, also with `--release` on T14 and T17), incremental routing that fails on any marker
+to T14, T16 and T17, also with `--release` on T14 and T17) and of the
+mended RTL on both revisions (SIGNOFF PASS, run T20), incremental routing that fails on any marker
 left (`flow/route_procs.tcl`) and a retry from the kept database for a pin
 without access point (`flow/route_again.tcl`), the closing and hold
-stages on the routed top, flat timing, boundary port skew, scan shift,
+stages on the routed top, a delay cell for a port register far before
+the mean and a repeater on a long wire of a short setup path, flat timing, boundary port skew, scan shift,
 four-state, IR split, utilization and SLVT share on both revisions, the
 change order's RTL, model and bench as a patch (`make eco`) and its ECO
 on the routed slice with every clock wire kept as routed (`make
@@ -211,19 +206,31 @@ checks for `make -j 3`, and release 1.0 at `f17b1e1` (release run R3).
 
 Open:
 
-- T18 fails the top's sign-off on both revisions: setup -10.1 ps at SS
-  from `res_ready` to the result port's valid flag, whose registers are
-  clocked 67 ps before the port register mean and sit behind two HB4
-  hold buffers on the pin's net, and port skew 91.3 ps at the new head of
-  scan chain 8 (`runs/t18_top_rtl.rst`, section 3). The next layout
-  should clock those registers in a group that the hold stage trims
-  toward the mean and repair hold on `res_ready` against it. The own
-  boundary port skew check fails on the same register (113.7 ps at SS),
-  flat timing and the changed revision's port skew and IR split had not
-  finished at this commit, and `--release` was not run on T18.
+- `--release` on T20: see the targets table's last row.
+- Thin margins on T20: flat timing reads +0.3 ps of hold at FF on the
+  crossing from slice 2's `dly_valid` into the delay collector (R3 read
+  +3.7 ps on a crossing from slice 4), where the top alone reads at least
+  +10.1 ps; the shift mode's hold at FF is +7.0 ps (+5.5 ps on the changed
+  revision) on `scan_in[9]` into slice 0. Setup at SS is +13.8 ps at the
+  top (from `iq_valid`) and +7.1 ps in flat timing, both into the IQ
+  scheduler's beat counter.
+- The hold stage (T19) chose its input reference with SS and FF loaded and
+  now measures its distance to sign-off's and raises its setup bounds by
+  it. The other stages still repair setup against the two-corner
+  reference, which at T18's hold stage lay 17.5 ps before sign-off's at SS
+  and later than it at FF.
+- The own boundary port skew check finds a port's registers through
+  buffers and inverters only, so registers behind logic are not in its
+  top-level figures (67 ports of T20, the result port's data among them);
+  the sign-off command's port skew item covers them at the top.
+- `flow/hold_eco.tcl` and `flow/setup_eco.tcl` insert their cells with
+  code of the same shape as the timing ECO stage's `head_buffer`
+  (`flow/timing_eco.tcl`). A shared procedure would change the inputs of
+  stages that are built, so it waits for the next layout from those
+  stages.
 - `flow/route_retry.tcl`'s comment still describes the first form of the
   retry (the cell's nets routed again, not the cell moved). It was left
-  so that the stages of T18 match the committed scripts.
+  so that the stages of T18 to T20 match the committed scripts.
 - The slice's view step publishes a port register mean that counts
   registers deeper than the ports and lies 25 ps before the port skew
   check's figure at SS (`runs/t13_north_trim.rst`, section 2). The tree
@@ -232,17 +239,17 @@ Open:
 - Top input budget behind `iq_valid` and `iq_first`: the reference
   register of the input delay is clocked with the late derate and the
   capture registers with the early one, with no reconvergence credit, and
-  the pin reaches the beat counter through five gates. The hold repair
-  puts HB4 buffers on them, so each picosecond of hold margin bought there
-  costs nearly three of setup. It was again the worst path at T18's
-  global routing (-82.2 ps before the later stages). A port register on
-  `iq_valid` would remove the conflict but changes the interface timing,
-  and has not been made.
+  the pin reaches the beat counter through five gates. `iq_first`'s pin
+  also lies 150 um from the IQ scheduler (T20 put a repeater on that
+  wire). It was again the worst path at T18's global routing (-82.2 ps
+  before the later stages) and is the worst at T20's sign-off (+13.8 ps).
+  A port register on `iq_valid` would remove the conflict but changes the
+  interface timing, and has not been made.
 - The fix stage sizes cells in place and legalizes only the cells that it
   adds; in T18 it left one cell overlapping its neighbour, which the
   closing stage now legalizes (`runs/t18_top_rtl.rst`, section 2). The
   fix stage itself was not changed, since that would have meant running
-  it again.
+  it and every later stage again.
 - The router's stop on a pin without access point (DRT-1231) in T18 is
   worked round by moving the cell, not explained. Two earlier runs (T8,
   T9) met it on other passes.
