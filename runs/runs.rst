@@ -242,3 +242,9 @@ T17 merged with E3 with 30.
 In the release run R3 it ran again on the same four databases, rebuilt in
 R3's folder (``runs/r3_release.rst``, section 2). S9 and E3 gave SIGNOFF
 PASS with 29 checks, T17 with 30, and T17 merged with E3 with 30.
+
+On 2026-12-27 it ran on S11 and on E5 (in the patched copy), each into a
+folder of its own, and both gave SIGNOFF PASS with 29 checks (the reports
+were written at 05:28 and 05:29). It was not run on T18, whose normal runs
+failed, nor on T19. Its runs on T20 are in ``runs/t19_t20_port_delay.rst``,
+section 6.

@@ -178,11 +178,21 @@ register behind them on that search (the result port's data, behind the
 head entry's multiplexer, among them); the command's port skew item covers
 them (36.2 ps).
 
-6 What was not run
+6 Release runs
+==============
+
+``signoff run --release`` ran on T20 beside the make's last checks, each
+revision into a folder of its own at six jobs (the changed revision in the
+patched copy), from 11:51 and 11:59 to 13:12 and 13:16::
+
+  SIGNOFF PASS swe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS swe_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+A first ``--release`` run of the base revision, started at 10:16, was
+stopped at 10:58 to leave the cores to the make's sign-off runs.
+
+7 What was not run
 ==================
 
-* ``--release`` on T20 was started beside the make's last checks, each
-  revision in a folder of its own at six jobs; the README gives what it
-  had reached at landing.
 * T19's runs were stopped before drc, mutants, levels and goals, and its
   flat timing, port skew and IR split did not run.

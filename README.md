@@ -31,8 +31,9 @@ T20 (layout of commit `85f410b`) is signed off at both levels on both
 revisions: `SIGNOFF PASS swe_top: 29 passed` and `SIGNOFF PASS
 swe_top_eco: 29 passed`, on S11 (`SIGNOFF PASS swe_slice: 28 passed`) and
 E5 (`SIGNOFF PASS swe_slice_eco: 28 passed`). The project's own checks
-pass on both revisions, as the table says. `--release` ran on S11 and E5
-(29 passed each) in the last session; on T20 see the table's last rows.
+pass on both revisions, as the table says, and `--release` gave SIGNOFF
+PASS with 30 checks on both. `--release` gave SIGNOFF PASS
+with 29 checks on S11 and on E5 (`runs/runs.rst`, section 4).
 
 The changed revision carries the customer's change order for low-signal
 pixels, applied as an ECO on the routed slice: 75 cells added, none moved
@@ -76,7 +77,7 @@ estimates, since the SRAM models are typical-only.
 | full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75; top chains of 6,160 to 6,164 flops through the slices, 4,744 and 801 (own `make scan-shift`, 6 of 6 and 12 of 12 passed) | the same chains, passed (own) | met |
 | bench, gate-level bench, coverage, mutants  | every run passes on RTL and both netlists at both levels; lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | every run of the changed bench passes on the changed RTL and netlists; coverage and mutants as the base | met |
 | change order: at most 300 cells a slice     | | 75 cells added, none moved or removed, all 392 clock nets as routed (own `make eco-cells`, E5) | met |
-| `--release` on T20                          | started at 11:51, not finished at this commit | started at 11:59, not finished at this commit | open |
+| `--release` on T20                          | SIGNOFF PASS swe_top: 30 passed | SIGNOFF PASS swe_top_eco: 30 passed | met |
 
 ## Layout of the repository
 
@@ -128,7 +129,9 @@ it passed in 27 minutes at the lowest priority beside the release run R3.
 On a fresh clone of `6743082`, with the mended top RTL and its tests, it
 passed in 28 minutes at the lowest priority beside the top's layout run
 T18, and on a fresh clone of `c5ba5d8` in 23 minutes beside T18's
-sign-off.
+sign-off. On fresh clones of `e4a7337`, `85f410b` and `4b5d3d5` it passed
+in 23, 21 and 29 minutes at the lowest priority, beside T19's hold stage,
+T20's sign-off runs and T20's `--release` runs.
 
 `make -j 3 signoff` rebuilds both levels to GDS, writes the slice's views
 one corner a session, runs `signoff run` on both levels and the project's
@@ -206,7 +209,6 @@ checks for `make -j 3`, and release 1.0 at `f17b1e1` (release run R3).
 
 Open:
 
-- `--release` on T20: see the targets table's last row.
 - Thin margins on T20: flat timing reads +0.3 ps of hold at FF on the
   crossing from slice 2's `dly_valid` into the delay collector (R3 read
   +3.7 ps on a crossing from slice 4), where the top alone reads at least
