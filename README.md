@@ -216,11 +216,16 @@ Open:
   revision) on `scan_in[9]` into slice 0. Setup at SS is +13.8 ps at the
   top (from `iq_valid`) and +7.1 ps in flat timing, both into the IQ
   scheduler's beat counter.
-- The hold stage (T19) chose its input reference with SS and FF loaded and
-  now measures its distance to sign-off's and raises its setup bounds by
-  it. The other stages still repair setup against the two-corner
-  reference, which at T18's hold stage lay 17.5 ps before sign-off's at SS
-  and later than it at FF.
+- The flow's stages load SS and FF together, so the SDC's input reference
+  is the register nearest the mean at both corners, where sign-off takes
+  the one nearest each corner's mean; at T18's hold stage the two lay
+  17.5 ps apart at SS. Since T19 the hold stage measures that distance and
+  raises its setup bounds by it; the earlier stages still repair setup
+  against the two-corner reference.
+- T20 was built stage by stage in one build folder: T18's stages up to the
+  closing stage (flow of `71be518`, whose scripts for those stages are
+  unchanged since), then the hold stage of `e4a7337` and the setup stage of
+  `85f410b`. `make signoff` has not rebuilt it from a clean checkout.
 - The own boundary port skew check finds a port's registers through
   buffers and inverters only, so registers behind logic are not in its
   top-level figures (67 ports of T20, the result port's data among them);
