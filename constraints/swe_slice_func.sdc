@@ -90,10 +90,15 @@ set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[4]}]
 # Crossings
 # ==============================================================================
 
-# The status word crosses by a four-phase handshake: the core holds the word
-# and its request until the ring's acknowledge returns. Each path into the
-# other domain is bounded to one core period without clock latency, well
-# inside the two-stage synchronizer's latency, and has no hold check.
+# The status word crosses by a toggle handshake. The core reloads the word
+# and toggles its request only when the synchronized acknowledge equals the
+# request, and then holds both until the acknowledge has toggled back to the
+# request's level. The ring copies the word when the synchronized request
+# differs from its acknowledge (the first request after a ring reset is
+# acknowledged and not copied), and in the same cycle sets its acknowledge
+# to the request's level. Each path into the other domain is bounded to one core
+# period without clock latency, well inside the two-stage synchronizer's
+# latency, and has no hold check.
 
 # Core to ring: request synchronizer and the held status word
 set core_to_ring [get_cells {u_ring.u_req_sync.meta* u_ring.status_ensembles* u_ring.status_restarts*}]

@@ -235,9 +235,6 @@ Open:
   (`flow/timing_eco.tcl`). A shared procedure would change the inputs of
   stages that are built, so it waits for the next layout from those
   stages.
-- `flow/route_retry.tcl`'s comment still describes the first form of the
-  retry (the cell's nets routed again, not the cell moved). It was left
-  so that the stages of T18 to T20 match the committed scripts.
 - The slice's view step publishes a port register mean that counts
   registers deeper than the ports and lies 25 ps before the port skew
   check's figure at SS (`runs/t13_north_trim.rst`, section 2). The tree
@@ -260,9 +257,6 @@ Open:
 - The router's stop on a pin without access point (DRT-1231) in T18 is
   worked round by moving the cell, not explained. Two earlier runs (T8,
   T9) met it on other passes.
-- The slice's functional SDC calls its status crossing a four-phase
-  handshake, where it is a toggle handshake. The comment was left, since
-  that SDC is an input of the slice's layout (S11).
 - Mutant survivors of the sign-off draw, listed with their reasons in
   `doc/verification.rst`, section 8. The top's number 6 (bit 7 of a
   slice's ENSEMBLES) is caught by `make long-ensembles`, which runs
