@@ -55,6 +55,9 @@ E5    swe_slice   signoff run     +15.4        0            +10.4       0       
 T18   swe_top     signoff run     -10.1        -122.4       met         0         n/a    n/a       n/a
 T19   swe_top     signoff, part   -5.7         -10.4        met         0         n/a    n/a       n/a
 T20   swe_top     signoff run     +13.8        0            +7.0        0         0      27,081    3,838 um2
+S12   swe_slice   signoff run     +19.3        0            +10.7       0         0      54,904    7,267 um2
+E6    swe_slice   signoff run     +14.1        0            +10.7       0         0      54,979    7,275 um2
+T21   swe_top     signoff run     +16.6        0            -16.7       0         0      27,053    3,838 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -107,8 +110,10 @@ with that stage and the final stage of f134b8a, in the build area. The
 release run R2 (f134b8a) rebuilt S9, E3 and T17 byte for byte from a
 clean checkout, and the release run R3 (f17b1e1) did so again in one run
 of both revisions, with the own checks on each. S11 and E5 are S9 and E3 built again on a
-replaced machine from the same inputs (at 42a7940): the same netlist,
-routing not repeated exactly. T18 is the top with the mended result port,
+replaced machine from the same inputs (at 42a7940): the same cells, but
+a synthesized netlist that names five buffered CORDIC nets in another
+order than S9's (``runs/r4_release.rst``, section 2), and so a layout of
+its own. T18 is the top with the mended result port,
 crossings and port closing registers (RTL of 2eb2099, flow of 71be518) on
 S11's views (``runs/t18_top_rtl.rst``); its figures are the sign-off
 command's failed setup item and the hold items that passed, read from the
@@ -117,7 +122,12 @@ from its closing database with the hold stage of e4a7337, and T20 is T19's
 held database with the setup stage of 85f410b
 (``runs/t19_t20_port_delay.rst``). T19's runs were stopped after the
 slack item had failed; its figures are that item's line. T20's hold is
-the shift mode's at FF (functional mode +10.1 ps).
+the shift mode's at FF (functional mode +10.1 ps). S12, E6 and T21 are the
+release run R4, ``make signoff`` from a clean checkout of 014a494
+(``runs/r4_release.rst``): S12's netlist is S9's, and S12's and E6's
+recorded figures are S9's and E3's. T21 failed the top's slack item on
+both revisions; its hold is the shift mode's at FF (functional mode -2.0
+ps).
 
 2 Records
 =========
@@ -176,6 +186,9 @@ the shift mode's at FF (functional mode +10.1 ps).
   sign-off's), the hold stage's delay cell, second recovery and raised
   setup bounds (T19), the repeater on ``iq_first``'s wire (T20), and
   T20's sign-off on both revisions.
+* ``r4_release.rst``: the fourth ``make signoff`` from a clean checkout,
+  the slice's netlist that differs from S11's, S12 and E6 signed off, and
+  T21's two hold misses at FF with their causes.
 
 3 Report excerpts
 =================
@@ -204,7 +217,9 @@ come from the release run R1, and ``swe_top_T16.txt`` from T16's run.
 R2. ``swe_slice_S11.txt`` and ``swe_slice_eco_E5.txt`` come from the runs
 of S11 and E5 (layout of ``42a7940``), and ``swe_top_T20.txt`` and
 ``swe_top_eco_T20.txt`` from T20's runs on both revisions (layout of
-``85f410b``).
+``85f410b``). ``swe_slice_S12.txt``, ``swe_slice_eco_E6.txt``,
+``swe_top_T21.txt`` and ``swe_top_eco_T21.txt`` come from the release run
+R4 (layout of ``014a494``).
 
 4 Release runs
 ==============

@@ -35,6 +35,22 @@ pass on both revisions, as the table says, and `--release` gave SIGNOFF
 PASS with 30 checks on both. `--release` gave SIGNOFF PASS
 with 29 checks on S11 and on E5 (`runs/runs.rst`, section 4).
 
+Commit `014a494` changed two comments since T20's flow: the slice SDC's
+description of the status crossing, which now names the toggle handshake
+of the RTL, and one in `flow/route_retry.tcl`. S11 and E5 were signed off
+again against that SDC, each into a folder of its own
+(`runs/r4_release.rst`, section 7); T20's inputs did not change. The
+release run R4 ([runs/r4_release.rst](runs/r4_release.rst)) then ran
+`make -j 3 -k signoff` from a clean checkout of `014a494`. Its synthesis
+of the slice gave S9's netlist and not S11's, so it built a slice (S12),
+a change order (E6) and a top (T21) of their own. S12 and E6 gave SIGNOFF
+PASS with 28 checks each. T21 gave `SIGNOFF FAIL swe_top (not signed off):
+28 passed; failed: slack`, and the same on the changed revision, with two
+hold misses at FF: -2.0 ps in functional mode from `res_ready` and -16.7
+ps in shift mode from `scan_in[9]` into slice 0. So the committed flow
+does not yet rebuild a signed-off top; the causes are listed under Open.
+The figures below stay T20's.
+
 The changed revision carries the customer's change order for low-signal
 pixels, applied as an ECO on the routed slice: 75 cells added, none moved
 or removed, and every clock wire kept as routed. `signoff/pending` is
@@ -222,10 +238,21 @@ Open:
   17.5 ps apart at SS. Since T19 the hold stage measures that distance and
   raises its setup bounds by it; the earlier stages still repair setup
   against the two-corner reference.
-- T20 was built stage by stage in one build folder: T18's stages up to the
-  closing stage (flow of `71be518`, whose scripts for those stages are
-  unchanged since), then the hold stage of `e4a7337` and the setup stage of
-  `85f410b`. `make signoff` has not rebuilt it from a clean checkout.
+- A clean build of the committed files does not give a signed-off top.
+  R4's T21 misses hold at FF on both revisions (`runs/r4_release.rst`,
+  section 4). No stage of the top's flow times the shift mode, the only
+  mode in which the paths into the slices' `scan_in` are timed, and the
+  ring clock net to slices 0 and 1 ran on M4 in T21 where T20's ran on
+  M6, which put slice 0's capture clock 22.8 ps later (-16.7 ps). No stage
+  repairs hold after the hold stage's routing, which took the path from
+  `res_ready` into `u_fit.u_res_out.port_head` from +10.0 ps to -0.7 ps on
+  the stage's own view (-2.0 ps at sign-off). T20 itself was built stage
+  by stage: T18's stages up to the closing stage (flow of `71be518`), then
+  the hold stage of `e4a7337` and the setup stage of `85f410b`.
+- The slice's synthesis does not always give the same netlist from the
+  same inputs: S11's differs from S9's, R3's and R4's in the names of
+  five buffered CORDIC nets (`runs/r4_release.rst`, section 2). The cause
+  was not found.
 - The own boundary port skew check finds a port's registers through
   buffers and inverters only, so registers behind logic are not in its
   top-level figures (67 ports of T20, the result port's data among them);
