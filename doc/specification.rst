@@ -570,9 +570,10 @@ the chains.
 Chains are stitched after global placement by location, each core chain a
 vertical band of the slice that it runs up and back down, so that both its
 ends lie near the scan pins on the south edge. The table gives the lengths
-in the layout of slice run S9 and top run T18, as the scan stitching wrote
-them and the scan shift check counted them on both revisions (the change
-order moves no flip-flop).
+in the layouts of the last clean build, release run R4: slice run S12 and
+top run T21, as the scan stitching wrote them and the scan shift check
+counted them on both revisions (the change order moves no flip-flop).
+S9's and T18's to T20's chains had the same lengths.
 
 =========================  ==========  =================================
 Chain                      Clock       Flip-flops
@@ -916,11 +917,44 @@ the recovery runs once more after it, on every endpoint under the bound.
 The hold stage repairs setup by sizing alone, and a long wire on a short
 setup path stays as it is. In run T19 the input buffer of ``iq_first``, at
 x = 40 um, drove 150 um of wire to the IQ scheduler, and sign-off read
--5.7 ps at SS into its beat counter. A last stage therefore puts a
+-5.7 ps at SS into its beat counter. The setup stage therefore puts a
 BUFx12f repeater half way along each net of a path with less than 40 ps of
 setup slack at SS whose driver lies more than 100 um from the middle of its
 loads, legalizes it and routes the changed nets alone again. Port nets and
 clock nets are left as they are.
+
+Three parts of the flow follow from release run R4, whose top T21 missed
+hold at FF by 2.0 ps in functional mode and 16.7 ps in shift mode.
+
+* The functional SDC cuts the scan links into the slices' ``scan_in`` and
+  to the ``scan_out`` ports, which only the shift mode times, and no stage
+  timed that mode. Both modes clock the links with the same edges and give
+  them the same hold uncertainty, derates and least input and output
+  delays, so the hold, setup and last hold stages read a copy of the
+  functional SDC in which those two false paths cut setup alone. The
+  links' setup stays the shift mode's, at 200 MHz.
+* The nets that drive the slices' clock pins run up to 200 um from their
+  buffers, and their layer was the router's choice: T21's ring clock net
+  to slices 0 and 1 ran its 108 um segment on M4, where T20's ran on M6,
+  and slice 0's clock came 22.8 ps later at FF. A trunk stage after the
+  closing stage routes these nets again from M5 up, and the later stages
+  route clock nets that drive no register from M5 up too, so that the
+  hold stage's pin and group trims measure the arrivals that stay.
+* No stage repaired hold after the hold stage's routing, which took the
+  path from ``res_ready`` from +10.0 ps to -0.7 ps on the stage's own view.
+  Two last hold rounds follow the setup stage, each on the routed and
+  extracted result of the stage before. Each endpoint under its target at
+  FF gets a hold cell of its own before its pin: the smallest of HB1 to
+  HB4 that reaches the target, or the largest that keeps the path's setup
+  slack at SS above the hold stage's setup margin (15 ps plus the
+  reference distance). The target is 10 ps, 10 ps more on a path from an
+  input port, where flat timing reads the input reference from every
+  register of the block and read T21's input paths 8.7 ps worse than
+  sign-off, and 15 ps more at a register that captures a slice output.
+  The stock hold repair was not used here: on T21's setup stage it put a
+  third HB4 (107.7 ps at SS) on a path from ``iq_data`` that had 99.4 ps
+  of setup. Only the nets of the new cells are routed again, and a round
+  with nothing under its targets changes nothing.
 
 9 Throughput
 ============

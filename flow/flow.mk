@@ -42,7 +42,7 @@ FORCE:
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-grt
 .PHONY: slice-route slice-eco slice-final slice-abstract slice-ci
-.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-eco top-fix top-close top-hold top-setup top-final
+.PHONY: top-synth top-floorplan top-global-place top-scan top-place top-cts top-grt top-route top-eco top-fix top-close top-trunk top-hold top-setup top-last top-final
 .PHONY: flow-pictures
 
 # ==============================================================================
@@ -209,11 +209,13 @@ $(eval $(call stamp_rule,top_route,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/detail_r
 $(eval $(call stamp_rule,top_eco,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/timing_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|ECO_HOLD_MARGIN|CLOCK_GROUP_ECO|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_fix,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/fix_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|SHIFT_DATA_RESETS))
 $(eval $(call stamp_rule,top_close,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/close_eco.tcl,$(TOP_STAGES),SETUP_SLACK_MARGIN|FIX_HOLD_MARGIN|LANE_CLOCK_TRIM|CLOSE_SETUP_MARGIN|CROSSING_HOLD_MARGIN|SHIFT_DATA_RESETS))
-$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv,$(TOP_STAGES),FIX_HOLD_MARGIN|SLICE_PIN_TRIM|BOUNDARY_CLOCK_TRIM|PORT_CLOCK_TRIM|HOLD_RECOVERY_SETUP|HOLD_RECOVERY_MARGIN|CROSSING_HOLD_MARGIN|HOLD_SETUP_MARGIN|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_trunk,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/top_view.tcl $(PROJECT_ROOT)/flow/trunk_route.tcl,$(TOP_STAGES),TRUNK_MIN_LAYER))
+$(eval $(call stamp_rule,top_hold,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/top_view.tcl $(PROJECT_ROOT)/flow/hold_eco.tcl $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv,$(TOP_STAGES),FIX_HOLD_MARGIN|SLICE_PIN_TRIM|BOUNDARY_CLOCK_TRIM|PORT_CLOCK_TRIM|HOLD_RECOVERY_SETUP|HOLD_RECOVERY_MARGIN|CROSSING_HOLD_MARGIN|HOLD_SETUP_MARGIN|SHIFT_DATA_RESETS|TRUNK_MIN_LAYER))
 # The slice's port figures are made here on first use, ahead of their hash.
 $(STAMPS)/top_hold.sha: | $(SLICE_PORTS)/swe_slice_SS.tsv $(SLICE_PORTS)/swe_slice_FF.tsv
 
-$(eval $(call stamp_rule,top_setup,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/setup_eco.tcl,$(TOP_STAGES),SETUP_REPEATER_BOUND|REPEATER_SPAN|REPEATER_MASTER|SHIFT_DATA_RESETS))
+$(eval $(call stamp_rule,top_setup,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/top_view.tcl $(PROJECT_ROOT)/flow/setup_eco.tcl,$(TOP_STAGES),SETUP_REPEATER_BOUND|REPEATER_SPAN|REPEATER_MASTER|SHIFT_DATA_RESETS|TRUNK_MIN_LAYER))
+$(eval $(call stamp_rule,top_last,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/extract.tcl $(PROJECT_ROOT)/flow/clock_procs.tcl $(PROJECT_ROOT)/flow/route_procs.tcl $(PROJECT_ROOT)/flow/route_retry.tcl $(PROJECT_ROOT)/flow/route_again.tcl $(PROJECT_ROOT)/flow/top_view.tcl $(PROJECT_ROOT)/flow/last_hold.tcl,$(TOP_STAGES),FIX_HOLD_MARGIN|INPUT_HOLD_MARGIN|CROSSING_HOLD_MARGIN|HOLD_SETUP_MARGIN|SHIFT_DATA_RESETS|TRUNK_MIN_LAYER))
 $(eval $(call stamp_rule,top_final,$(FLOW_SCRIPTS) $(PROJECT_ROOT)/flow/final.tcl $(PROJECT_ROOT)/flow/gds_stable.py $(SLICE_OUT)/final.gds,$(TOP_STAGES),NONE))
 
 top-synth:        $(TOP_RESULTS)/1_synth.odb
@@ -227,8 +229,10 @@ top-route:        $(TOP_RESULTS)/5_route.odb
 top-eco:          $(TOP_RESULTS)/5_2_eco.odb
 top-fix:          $(TOP_RESULTS)/5_3_fix.odb
 top-close:        $(TOP_RESULTS)/5_4_close.odb
+top-trunk:        $(TOP_RESULTS)/5_4_trunk.odb
 top-hold:         $(TOP_RESULTS)/5_5_hold.odb
 top-setup:        $(TOP_RESULTS)/5_6_setup.odb
+top-last:         $(TOP_RESULTS)/5_8_hold.odb
 top-final:        $(TOP_OUT)/final.odb
 
 # Synthesis, the slices by their views
@@ -299,11 +303,18 @@ $(TOP_RESULTS)/5_4_close.odb: $(TOP_RESULTS)/5_3_fix.odb $(STAMPS)/top_close.sha
 	  $(call ROUTE_AGAIN,5_4_close)
 	test -f $@
 
+# The nets on the slices' clock pins routed again on the upper layers, ahead
+# of the hold stage's trims (run T21)
+$(TOP_RESULTS)/5_4_trunk.odb: $(TOP_RESULTS)/5_4_close.odb $(STAMPS)/top_trunk.sha
+	$(call TOP_RUN,trunk_route.tcl,5_4_trunk) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close ECO_OUTPUT=5_4_trunk || \
+	  $(call ROUTE_AGAIN,5_4_trunk)
+	test -f $@
+
 # The closing stage's wide clock net moves its group's arrival once routed,
 # so hold is repaired once more on the extracted result (run T11).
-$(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_close.odb $(STAMPS)/top_hold.sha
-	$(call TOP_RUN,extract.tcl,5_5_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close
-	$(call TOP_RUN,hold_eco.tcl,5_5_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_close ECO_OUTPUT=5_5_hold \
+$(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_trunk.odb $(STAMPS)/top_hold.sha
+	$(call TOP_RUN,extract.tcl,5_5_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_trunk
+	$(call TOP_RUN,hold_eco.tcl,5_5_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_4_trunk ECO_OUTPUT=5_5_hold \
 	  SLICE_PORTS=$(SLICE_PORTS) || \
 	  $(call ROUTE_AGAIN,5_5_hold)
 	test -f $@
@@ -315,8 +326,22 @@ $(TOP_RESULTS)/5_6_setup.odb: $(TOP_RESULTS)/5_5_hold.odb $(STAMPS)/top_setup.sh
 	  $(call ROUTE_AGAIN,5_6_setup)
 	test -f $@
 
-$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_6_setup.odb $(STAMPS)/top_final.sha
-	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_6_setup
+# Hold repaired after the last routing, in two rounds, each on the routed
+# and extracted result of the one before (run T21)
+$(TOP_RESULTS)/5_7_hold.odb: $(TOP_RESULTS)/5_6_setup.odb $(STAMPS)/top_last.sha
+	$(call TOP_RUN,extract.tcl,5_7_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_6_setup
+	$(call TOP_RUN,last_hold.tcl,5_7_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_6_setup ECO_OUTPUT=5_7_hold || \
+	  $(call ROUTE_AGAIN,5_7_hold)
+	test -f $@
+
+$(TOP_RESULTS)/5_8_hold.odb: $(TOP_RESULTS)/5_7_hold.odb $(STAMPS)/top_last.sha
+	$(call TOP_RUN,extract.tcl,5_8_extract) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_7_hold
+	$(call TOP_RUN,last_hold.tcl,5_8_hold) NUM_CORES=$(ROUTE_THREADS) ECO_INPUT=5_7_hold ECO_OUTPUT=5_8_hold || \
+	  $(call ROUTE_AGAIN,5_8_hold)
+	test -f $@
+
+$(TOP_OUT)/final.odb: $(TOP_RESULTS)/5_8_hold.odb $(STAMPS)/top_final.sha
+	$(call TOP_RUN,final.tcl,6_final) NUM_CORES=$(ROUTE_THREADS) FINAL_SOURCE=5_8_hold
 	$(TOP_ORFS) do-gds ADDITIONAL_GDS=$(SLICE_OUT)/final.gds
 	klayout -zz -r $(PROJECT_ROOT)/flow/gds_stable.py -rd gds=$(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/final.odb

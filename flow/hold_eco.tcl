@@ -6,40 +6,15 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_retry.tcl
+source $::env(PROJECT_ROOT)/flow/top_view.tcl
 set ::clock_tree_built 1
+hold_view_sdc $::env(ECO_OUTPUT)
 load_extracted $::env(ECO_INPUT)
+trunk_layers
 free_shift_paths $::env(SHIFT_DATA_RESETS)
 report_stage "closed, extracted"
 report_check_types -max_slew -max_capacitance -violators -max_count 20
 
-# ==============================================================================
-# Input reference at sign-off
-# ==============================================================================
-
-# The SDC counts core_clk's port budgets from the register whose clock
-# arrives nearest the mean of all its registers at every corner loaded.
-# Sign-off loads one corner a run, so at SS it counts from the register
-# nearest the SS mean, while this session, with SS and FF loaded, takes the
-# one nearest both. In run T18 the session's reference arrived 17.5 ps
-# before sign-off's at SS, and sign-off read the input paths from
-# res_ready, iq_data and iq_first that much worse: 25 endpoints under zero,
-# where the stage had read +4.4 ps at worst. The setup repair and the hold
-# buffer recovery below add that distance to their bounds, measured once
-# the clock trims and delay cells below have moved the mean.
-proc reference_shift {} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set chosen ""
-  foreach key [lsort [array names ::clock_arrival::chosen core_clk,*]] {
-    set chosen $::clock_arrival::chosen($key)
-  }
-  if {$chosen eq "" || ![dict exists $pins $chosen slow] || ![dict exists $means slow]} {
-    error "no reference pin of core_clk at SS in this session"
-  }
-  set early [expr {[dict get $means slow] - [dict get $pins $chosen slow]}]
-  puts [format "core_clk reference %s: %.1f ps before the mean of its registers at SS" \
-          [get_full_name $chosen] [sta::time_sta_ui $early]]
-  expr {max(0.0, [sta::time_sta_ui $early] * $::late_derate)}
-}
 set block   [ord::get_db_block]
 set before  [net_pins]
 set locked  [lock_placed]
@@ -553,25 +528,6 @@ proc remove_repeater {inst} {
   odb::dbNet_destroy $output
 }
 
-# Registers that capture a slice output through repeaters, which the hold
-# repair gives CROSSING_HOLD_MARGIN more; a hold buffer whose worst hold
-# path ends at one keeps that margin too.
-proc crossing_registers {} {
-  set found [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [loads_through [$iterm getNet] is_repeater is_flip_flop] {
-          dict set found [[$load getInst] getName] 1
-        }
-      }
-    }
-  }
-  return $found
-}
 set crossing_set [crossing_registers]
 
 # The search takes every endpoint under the setup bound: in run T18 more
@@ -684,14 +640,6 @@ report_hold_buffers "hold buffers by endpoint" $hold_before
 # the pin's net had only that load. Each data pin of such a register
 # under FIX_HOLD_MARGIN gets a hold cell of its own beside it: the
 # smallest HB master that meets the margin.
-set hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc pin_hold_slack {name pin} {
-  set paths [find_timing_paths -scenes fast -path_delay min -to [get_pins $name/$pin]]
-  if {$paths eq ""} {
-    return 1e9
-  }
-  tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
-}
 set port_holds {}
 foreach name $port_delays {
   set inst [[[[$block findInst $name] findITerm Y] getNet] getITerms]
@@ -705,31 +653,9 @@ foreach name $port_delays {
     if {$slack >= $::env(FIX_HOLD_MARGIN)} {
       continue
     }
-    set serial 0
-    while {[$block findInst hold_port_$serial] ne "NULL"} {
-      incr serial
-    }
-    set cell   hold_port_$serial
-    set source [$iterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $hold_masters 0]] $cell]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${cell}_net]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    set kept [lindex $hold_masters end]
-    foreach master $hold_masters {
-      replace_cell [get_cells $cell] $master
-      if {[pin_hold_slack [$inst getName] $pin] >= $::env(FIX_HOLD_MARGIN)} {
-        set kept $master
-        break
-      }
-    }
-    replace_cell [get_cells $cell] $kept
+    lassign [hold_cell $iterm hold_port $::env(FIX_HOLD_MARGIN)] cell kept after
     puts [format "Hold at %s/%s %+.1f ps: %s %s before it, %+.1f ps" \
-            [$inst getName] $pin $slack $cell $kept [pin_hold_slack [$inst getName] $pin]]
+            [$inst getName] $pin $slack $cell $kept $after]
     lappend port_holds $cell
   }
 }

@@ -6,8 +6,11 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 source $::env(PROJECT_ROOT)/flow/clock_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_procs.tcl
 source $::env(PROJECT_ROOT)/flow/route_retry.tcl
+source $::env(PROJECT_ROOT)/flow/top_view.tcl
 set ::clock_tree_built 1
+hold_view_sdc $::env(ECO_OUTPUT)
 load_extracted $::env(ECO_INPUT)
+trunk_layers
 free_shift_paths $::env(SHIFT_DATA_RESETS)
 report_stage "held, extracted"
 report_paths

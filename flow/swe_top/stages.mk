@@ -77,6 +77,17 @@ export SETUP_REPEATER_BOUND = 40
 export REPEATER_SPAN        = 100
 export REPEATER_MASTER      = BUFx12f_ASAP7_75t_L
 
+# Least layer of the clock nets that drive no register (the nets on the
+# slices' clock pins among them) from the trunk stage on. In run T21 the
+# ring clock net to slices 0 and 1 ran on M4, where T20's ran on M6, and
+# slice 0's clock arrived 22.8 ps later at FF.
+export TRUNK_MIN_LAYER = M5
+
+# Extra hold margin of the last hold rounds at registers on paths from an
+# input port: flat timing read those paths 8.7 ps worse than sign-off in
+# run T21, since its input reference counts the slices' registers too
+export INPUT_HOLD_MARGIN = 10
+
 # Extra hold margin of the closing stage at registers that capture a slice
 # output: flat timing (run T9 with S8) read these crossings up to 12.7 ps
 # worse at FF than the top did with the slice's timing view

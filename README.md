@@ -9,91 +9,104 @@ sit in one row under the block top `swe_top`.
 
 ![swe_top: eight slices with their five SRAM macros each, the channels, the west region and the two strips](runs/pictures/swe_top_layout.png)
 
+**The design is not signed off.** The last `make signoff` from a clean
+checkout, release run R4 at commit `014a494`
+([runs/r4_release.rst](runs/r4_release.rst)), built the slice S12, the
+change order E6 and the top T21. S12 and E6 gave `SIGNOFF PASS` with 28
+checks each. T21 gave `SIGNOFF FAIL swe_top (not signed off): 28 passed;
+failed: slack` on both revisions, with hold misses at FF: -2.0 ps in
+functional mode from `res_ready` into `u_fit.u_res_out.port_head`, and
+-16.7 ps in shift mode from `scan_in[9]` into slice 0 (-17.7 ps on the
+changed revision). The project's flat timing fails hold at FF on both
+revisions too. Each of these misses stands in `signoff/pending` with its
+figure and cause. With those rows the command reads the top's slack item
+as open, not passed: `signoff run signoff/swe_top.toml --only slack` on
+T21 gave `OPEN slack 34 of 36 items passed` and `SIGNOFF PARTIAL`.
+
 Release 1.0 was commit `f17b1e1` (release run R3,
-[runs/r3_release.rst](runs/r3_release.rst), which gives its figures).
-Since then the top's RTL has been mended in four places: the result
-stream is a plain valid/ready stream again, a ring reset of any length
-hands the core the scale registers' reset values, the core reset no
-longer stops or tears the status crossing, and `iq_ready`, `res_valid` and
-`ring_out_valid` change only on clock edges after a reset pin falls. The
-bench tests each of these (`doc/verification.rst`). The slice and the
-change order are unchanged; they were built again on a replaced machine
-(runs S11 and E5). The top was laid out again for the mended RTL: T18
-([runs/t18_top_rtl.rst](runs/t18_top_rtl.rst)) missed setup and port
-skew, and T19 and T20
-([runs/t19_t20_port_delay.rst](runs/t19_t20_port_delay.rst)) are T18
-again from its closing stage, with a delay cell for the register at the
-head of scan chain 8, a second hold buffer recovery and setup bounds
-raised by the distance between the flow's input reference and sign-off's
-(T19), and a repeater on the long wire from `iq_first` (T20).
+[runs/r3_release.rst](runs/r3_release.rst)). Since then the top's RTL has
+been mended in four places: the result stream is a plain valid/ready
+stream again, a ring reset of any length hands the core the scale
+registers' reset values, the core reset no longer stops or tears the
+status crossing, and `iq_ready`, `res_valid` and `ring_out_valid` change
+only on clock edges after a reset pin falls. The bench tests each of these
+(`doc/verification.rst`). The top was laid out for the mended RTL in runs
+T18 to T20. T20 (commit `85f410b`) gave `SIGNOFF PASS` on both
+revisions, but it was assembled stage by stage in one build folder from
+the flows of three commits (`71be518`, `e4a7337`, `85f410b`), and its
+slice S11 came from a synthesis that the same sources no longer give
+(`runs/r4_release.rst`, section 2). The committed files do not rebuild
+either, so T20 is a layout of the past and not the current one.
 
-T20 (layout of commit `85f410b`) is signed off at both levels on both
-revisions: `SIGNOFF PASS swe_top: 29 passed` and `SIGNOFF PASS
-swe_top_eco: 29 passed`, on S11 (`SIGNOFF PASS swe_slice: 28 passed`) and
-E5 (`SIGNOFF PASS swe_slice_eco: 28 passed`). The project's own checks
-pass on both revisions, as the table says, and `--release` gave SIGNOFF
-PASS with 30 checks on both. `--release` gave SIGNOFF PASS
-with 29 checks on S11 and on E5 (`runs/runs.rst`, section 4).
+R4 showed three causes of T21's misses (`runs/r4_release.rst`, section
+4): no stage of the top's flow timed the shift mode, the only mode that
+times the scan links into the slices; the ring clock net to slices 0 and
+1 ran on M4 where T20's ran on M6, which clocked slice 0 22.8 ps later at
+FF; and no stage repaired hold after the hold stage's routing. The top's
+flow now has three more parts, each at one of these causes:
 
-Commit `014a494` changed two comments since T20's flow: the slice SDC's
-description of the status crossing, which now names the toggle handshake
-of the RTL, and one in `flow/route_retry.tcl`. S11 and E5 were signed off
-again against that SDC, each into a folder of its own
-(`runs/r4_release.rst`, section 7); T20's inputs did not change. The
-release run R4 ([runs/r4_release.rst](runs/r4_release.rst)) then ran
-`make -j 3 -k signoff` from a clean checkout of `014a494`. Its synthesis
-of the slice gave S9's netlist and not S11's, so it built a slice (S12),
-a change order (E6) and a top (T21) of their own. S12 and E6 gave SIGNOFF
-PASS with 28 checks each. T21 gave `SIGNOFF FAIL swe_top (not signed off):
-28 passed; failed: slack`, and the same on the changed revision, with two
-hold misses at FF: -2.0 ps in functional mode from `res_ready` and -16.7
-ps in shift mode from `scan_in[9]` into slice 0. So the committed flow
-does not yet rebuild a signed-off top; the causes are listed under Open.
-The figures below stay T20's.
+- The hold, setup and last hold stages time the shift mode's hold on the
+  scan links in their functional session (`flow/top_view.tcl`).
+- A trunk stage routes the nets on the slices' clock pins again from M5
+  up, ahead of the hold stage's trims (`flow/trunk_route.tcl`,
+  `TRUNK_MIN_LAYER`).
+- Two last hold rounds after the setup stage each read the routed and
+  extracted result of the stage before and put a hold cell of its own
+  before each endpoint under its target, keeping setup margin
+  (`flow/last_hold.tcl`).
+
+These parts were tried on T21's setup stage before they were committed:
+the last hold round's repair, run there without its routing, brought
+hold at FF from -16.6 ps to +10.0 ps on its own view with 82 hold cells,
+and kept setup at +14.9 ps. No layout has yet been built with them from a
+clean checkout.
 
 The changed revision carries the customer's change order for low-signal
 pixels, applied as an ECO on the routed slice: 75 cells added, none moved
-or removed, and every clock wire kept as routed. `signoff/pending` is
-empty. What stays open is listed at the end.
+or removed, and every clock wire kept as routed. What stays open is listed
+at the end.
 
 ## Targets and measured results
 
-The table gives the current layout: the slice S11, the top T20 on S11's
-views, the changed slice E5 and T20 merged with E5, from
-`make -j 3 -k signoff SIGNOFF_RECORD=--record` at commit `85f410b`
-(09:32 to 12:39 on 2026-12-27; its summary lists all 20 steps as passed,
-four of them, the slice's sign-off, the change order's cell count and
-slice sign-off and the 128-ensemble run, from their runs of 01:00 to 03:24
-that day at `42a7940`, taken with `-o` since neither level had changed).
-The top's figures are the sign-off command's, on its own extraction, as
-recorded in `runs/signoff.csv`; the slices' come from S11's and E5's
-records. Figures marked "own" come from the project's checks on the
-command's outputs. Figures that touch the SRAMs or the slices' views are
-estimates, since the SRAM models are typical-only.
-[runs/runs.rst](runs/runs.rst) lists every run.
+The table gives the layouts of the last clean run, release run R4 at
+commit `014a494`: the slice S12, the top T21 on S12's views, the changed
+slice E6 and T21 merged with E6, from `make -j 3 -k signoff
+SIGNOFF_RECORD=--record` (14:54 to 19:52 on 2026-12-27; its summary lists
+16 steps as passed and `swe_top`, `flat-timing`, `eco-signoff-top` and
+`eco-flat-timing` as failed). The figures are the sign-off command's, on
+its own extraction (`runs/excerpts/swe_slice_S12.txt`,
+`swe_top_T21.txt`, `swe_slice_eco_E6.txt`, `swe_top_eco_T21.txt`), or,
+marked "own", the project's checks in R4's build folder
+(`runs/r4_release.rst`, section 5). Figures that touch the SRAMs or the
+slices' views are estimates, since the SRAM models are typical-only.
+`runs/signoff.csv` keeps T20's and S11's recorded figures, since T21 is
+not signed off. The picture above and the others in `runs/pictures` are
+S12's and T21's, drawn by `make flow-pictures` (`flow/picture.py`,
+`flow/picture_routed.py`) in R4. [runs/runs.rst](runs/runs.rst) lists
+every run.
 
 | Target (specification's limit)              | Base revision                              | Changed revision                           | State |
 |---------------------------------------------|--------------------------------------------|--------------------------------------------|-------|
-| core_clk 888 ps, setup at SS                | slice +19.1 ps; top +13.8 ps, `iq_valid` to `u_iq_sched.beat_frame[2]`; flat +7.1 ps into `u_iq_sched.beat_frame[2]` (own) | slice +15.4 ps; top +13.8 ps; flat +6.3 ps into the same register (own) | met |
-| hold at FF (and TT, SS)                     | slice +10.4 ps at FF (+20.1 TT, +31.8 SS); top +7.0 ps at FF in shift mode (`scan_in[9]` into slice 0), +10.1 ps in functional mode (+16.9 TT, +30.0 SS); flat +0.3 ps at FF, the crossing from `u_slice2`'s `dly_valid` (own) | slice +10.4 ps at FF; top +10.1 ps at FF in functional mode, +5.5 ps in shift mode; flat +0.6 ps at FF, the same crossing (own) | met |
-| port registers within 44.4 ps of the mean   | slice 18.8 ps; top 36.2 ps; across the slice boundary at most 38.1 ps at SS, `u_slice0` (own) | slice 19.3 ps; top 36.2 ps; across the slice boundary at most 38.4 ps at SS (own) | met |
-| slew within Liberty's limits                | slice worst 271.7 ps against 320; top met | slice worst 271.1 ps; top met | met |
-| clock slew 60 ps at TT                      | slice 49.8 ps; top 37.1 ps | slice 49.8 ps; top 37.1 ps | met |
+| core_clk 888 ps, setup at SS                | slice +19.3 ps; top +16.6 ps, `iq_valid` to `u_iq_sched.beat_frame[2]`; flat +12.6 ps (own) | slice +14.1 ps; top +16.6 ps; flat +14.1 ps (own) | met |
+| hold at FF (and TT, SS)                     | slice +10.7 ps at FF (+20.0 TT, +31.5 SS); top **-2.0 ps** at FF in functional mode (`res_ready` into `u_fit.u_res_out.port_head`) and **-16.7 ps** in shift mode (`scan_in[9]` into slice 0), +5.0 ps at TT, +12.5 ps at SS; flat **-10.7 ps** (func) and **-12.5 ps** (shift) at FF (own) | slice +10.7 ps at FF; top **-2.0 ps** (func) and **-17.7 ps** (shift) at FF; flat **-9.1 ps** and **-13.4 ps** at FF (own) | **not met**, in `signoff/pending` |
+| port registers within 44.4 ps of the mean   | slice 18.5 ps; top 31.4 ps; across the slice boundary at most 39.0 ps at SS, `u_slice1` (own) | slice 19.0 ps; top 31.4 ps; across the slice boundary at most 39.1 ps at SS (own) | met |
+| slew within Liberty's limits                | slice worst 266.3 ps against 320; top worst 261.5 ps | slice worst 266.3 ps; top as the base | met |
+| clock slew 60 ps at TT                      | slice 50.0 ps; top 35.3 ps | slice 50.0 ps; top 35.3 ps | met |
 | push every 43,500 cycles or fewer           | 43,139 cycles (bench workload) | 43,139 cycles | met |
 | slice size 26,000 cells (limit 52,000)      | 54,904 placed cells, 51,114 synthesized (48,640 logic), LAG_MACS = 8 | 54,979 placed cells | within the synthesis limit, twice the estimate |
-| top's own size 15,000 cells (limit 30,000)  | 24,094 synthesized cells (22,923 logic), 27,081 placed | the same cells (frozen) | synthesized within the limit |
-| slice utilization 52 %                      | 52.8 % (own); 7,266.7 um2 of cells | 52.8 % (own); 7,274.6 um2 | met within 5 points |
+| top's own size 15,000 cells (limit 30,000)  | 24,094 synthesized cells (22,923 logic), 27,053 placed | the same cells (frozen) | synthesized within the limit |
+| slice utilization 52 %                      | 52.8 % (own); 7,266.7 um2 of cells | 52.8 % (own) | met within 5 points |
 | slice die area at most 20,400 um2           | 20,340 um2 | 20,340 um2 | met |
 | block die area at most 202,000 um2          | 201,172 um2 | 201,172 um2 | met |
 | outline about 4 to 1 (3.6 to 4.4)           | 899.856 x 223.56 um, 4.03 to 1 (floorplan check, T9) | the same outline | met |
 | channels of 10 um at most                   | 9.396 um, kept free of signal wires | the same | met |
 | SLVT at most 25 % of cells                  | 0 % at both levels (own) | 0 % at both levels (own) | met |
-| routing M2 to M6 (slice), M2 to M7 (top)    | 0 router markers, DRC and LVS clean at both levels | the same | met |
-| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.46 % (VDD) and 0.66 % (VSS), top 1.75 % and 1.56 %, together 2.201 % and 2.215 % at 459.9 mW with the slices (own) | together 2.202 % and 2.215 % at 460.0 mW (own) | met |
+| routing M2 to M6 (slice), M2 to M7 (top)    | DRC and LVS clean at both levels | the same | met |
+| static IR drop 3 % (1.0 % slice, 2.0 % top) | slice 0.46 % (VDD) and 0.66 % (VSS), top 1.75 % and 1.56 %, together 2.203 % and 2.217 % at 460.0 mW with the slices (own) | the same (own) | met |
 | full scan, chains of about 1,500            | slice chains 1,540 to 1,541 and 75; top chains of 6,160 to 6,164 flops through the slices, 4,744 and 801 (own `make scan-shift`, 6 of 6 and 12 of 12 passed) | the same chains, passed (own) | met |
-| bench, gate-level bench, coverage, mutants  | every run passes on RTL and both netlists at both levels; lines and branches 100 % (slice), 99.9 % and 99.6 % (top); mutants 90 % and 75 % (slice), 93 % and 85 % (top) | every run of the changed bench passes on the changed RTL and netlists; coverage and mutants as the base | met |
-| change order: at most 300 cells a slice     | | 75 cells added, none moved or removed, all 392 clock nets as routed (own `make eco-cells`, E5) | met |
-| `--release` on T20                          | SIGNOFF PASS swe_top: 30 passed | SIGNOFF PASS swe_top_eco: 30 passed | met |
+| bench, gate-level bench, coverage, mutants  | the command's bench, gate-level, coverage and mutant items pass at both levels | the same on the changed revision | met |
+| change order: at most 300 cells a slice     | | 75 cells added, none removed, resized or moved (own `make eco-cells`, E6) | met |
+| sign-off at both levels                     | `SIGNOFF PASS swe_slice: 28 passed`; `SIGNOFF FAIL swe_top (not signed off): 28 passed; failed: slack` | `SIGNOFF PASS swe_slice_eco: 28 passed`; `SIGNOFF FAIL swe_top_eco`, failed: slack | **not met** |
 
 ## Layout of the repository
 
@@ -181,7 +194,13 @@ boundary clock trim, a delay cell for a port register far before the
 mean, hold buffer recovery before and after the hold repair, on the
 closing stage's extracted result, with only the changed nets routed
 again), `top-setup` (a repeater half way on long wires of paths still
-short of setup, run T20), `top-final`, `flow-pictures`, `views`. The fix, closing, hold and setup stages
+short of setup, run T20), `top-last` (two last hold rounds after the
+setup stage, with a hold cell of its own before each endpoint under its
+target, run T21), `top-final`, `flow-pictures`, `views`. `top-trunk`
+routes the nets on the slices' clock pins again from M5 up between the
+closing and hold stages (run T21), and the hold, setup and last hold
+stages time the shift mode's hold on the scan links in their functional
+session. The fix, closing, trunk, hold, setup and last hold stages
 keep their repaired database before routing, and a stage that the router
 stops on a pin without access point (DRT-1231) is routed again from it in
 a new session, with the named cell moved two sites along its row
@@ -207,48 +226,43 @@ reset touches, port closing registers of the ports' own clocks,
 testbench of twelve runs with tests of each of these and the 128-ensemble
 run beside them, coverage in CI, SDC of both modes at both levels, scan
 stitching, clock trees and routing at both levels, the block outline of
-4.03 to 1, slice sign-off (SIGNOFF PASS, S8, S9 and S11, also with
-`--release`), top sign-off of the RTL before the four mends (SIGNOFF PASS, runs T12
-to T14, T16 and T17, also with `--release` on T14 and T17) and of the
-mended RTL on both revisions (SIGNOFF PASS, run T20), incremental routing that fails on any marker
+4.03 to 1, slice sign-off (SIGNOFF PASS, S8, S9, S11 and S12 from the
+clean run R4, also with `--release` on S9 and S11), top sign-off of the RTL
+before the four mends (SIGNOFF PASS, runs T12 to T14, T16 and T17, also
+with `--release` on T14 and T17), incremental routing that fails on any marker
 left (`flow/route_procs.tcl`) and a retry from the kept database for a pin
 without access point (`flow/route_again.tcl`), the closing and hold
 stages on the routed top, a delay cell for a port register far before
-the mean and a repeater on a long wire of a short setup path, flat timing, boundary port skew, scan shift,
-four-state, IR split, utilization and SLVT share on both revisions, the
+the mean and a repeater on a long wire of a short setup path, the
+project's own checks (flat timing, boundary port skew, scan shift,
+four-state, IR split, utilization and SLVT share) on both revisions, the
 change order's RTL, model and bench as a patch (`make eco`) and its ECO
 on the routed slice with every clock wire kept as routed (`make
-eco-slice`, runs E3 and E5) with its own sign-off configurations and cell
+eco-slice`, runs E3, E5 and E6) with its own sign-off configurations and cell
 count check (`make eco-cells`, 75 cells), the top merged with the changed
 slice (`make eco-top`), `make signoff` as a graph of build steps and
 checks for `make -j 3`, and release 1.0 at `f17b1e1` (release run R3).
 
 Open:
 
-- Thin margins on T20: flat timing reads +0.3 ps of hold at FF on the
-  crossing from slice 2's `dly_valid` into the delay collector (R3 read
-  +3.7 ps on a crossing from slice 4), where the top alone reads at least
-  +10.1 ps; the shift mode's hold at FF is +7.0 ps (+5.5 ps on the changed
-  revision) on `scan_in[9]` into slice 0. Setup at SS is +13.8 ps at the
-  top (from `iq_valid`) and +7.1 ps in flat timing, both into the IQ
-  scheduler's beat counter.
+- Sign-off. The design is not signed off: R4's T21 misses hold at FF on
+  both revisions, and flat timing fails hold at FF on both
+  (`signoff/pending`, `runs/r4_release.rst`, section 4). The flow's three
+  new parts (the hold view of the scan links, the trunk stage and the last
+  hold rounds) answer the three causes found there, and no `make signoff`
+  from a clean checkout has run with them yet. Margins on T21 besides
+  the misses: hold at TT +5.0 ps, setup at SS +16.6 ps at the top and
+  +12.6 ps in flat timing.
 - The flow's stages load SS and FF together, so the SDC's input reference
   is the register nearest the mean at both corners, where sign-off takes
   the one nearest each corner's mean; at T18's hold stage the two lay
   17.5 ps apart at SS. Since T19 the hold stage measures that distance and
   raises its setup bounds by it; the earlier stages still repair setup
   against the two-corner reference.
-- A clean build of the committed files does not give a signed-off top.
-  R4's T21 misses hold at FF on both revisions (`runs/r4_release.rst`,
-  section 4). No stage of the top's flow times the shift mode, the only
-  mode in which the paths into the slices' `scan_in` are timed, and the
-  ring clock net to slices 0 and 1 ran on M4 in T21 where T20's ran on
-  M6, which put slice 0's capture clock 22.8 ps later (-16.7 ps). No stage
-  repairs hold after the hold stage's routing, which took the path from
-  `res_ready` into `u_fit.u_res_out.port_head` from +10.0 ps to -0.7 ps on
-  the stage's own view (-2.0 ps at sign-off). T20 itself was built stage
-  by stage: T18's stages up to the closing stage (flow of `71be518`), then
-  the hold stage of `e4a7337` and the setup stage of `85f410b`.
+- T20 was built stage by stage: T18's stages up to the closing stage
+  (flow of `71be518`), then the hold stage of `e4a7337` and the setup
+  stage of `85f410b`, on S11, whose synthesis the same sources no longer
+  give. The committed files rebuild neither.
 - The slice's synthesis does not always give the same netlist from the
   same inputs: S11's differs from S9's, R3's and R4's in the names of
   five buffered CORDIC nets (`runs/r4_release.rst`, section 2). The cause
