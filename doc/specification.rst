@@ -936,10 +936,17 @@ hold at FF by 2.0 ps in functional mode and 16.7 ps in shift mode.
 * The nets that drive the slices' clock pins run up to 200 um from their
   buffers, and their layer was the router's choice: T21's ring clock net
   to slices 0 and 1 ran its 108 um segment on M4, where T20's ran on M6,
-  and slice 0's clock came 22.8 ps later at FF. A trunk stage after the
-  closing stage routes these nets again from M5 up, and the later stages
-  route clock nets that drive no register from M5 up too, so that the
-  hold stage's pin and group trims measure the arrivals that stay.
+  and slice 0's clock came 22.8 ps later at FF; another ring clock net
+  ran 51 um on M2. A trunk stage after the closing stage routes these
+  nets again with every layer under M4 closed to their global routing,
+  ahead of the hold stage, whose pin and group trims then measure the
+  arrivals that these wires give. The router's clock layer range does not
+  reach these nets: with it alone, a first try put them on M2. With M5 or
+  M6 as the least layer the global router put the nets on M6, and the
+  detailed router put 108 um of one of them back on M4 each time; from M4
+  up, all four long nets run on M4. The stage, and the hold stage after
+  it, stop where a net has more than 10 um under M4, as a retry of the
+  trunk stage's routing could leave it.
 * No stage repaired hold after the hold stage's routing, which took the
   path from ``res_ready`` from +10.0 ps to -0.7 ps on the stage's own view.
   Two last hold rounds follow the setup stage, each on the routed and

@@ -10,7 +10,9 @@ source $::env(PROJECT_ROOT)/flow/top_view.tcl
 set ::clock_tree_built 1
 hold_view_sdc $::env(ECO_OUTPUT)
 load_extracted $::env(ECO_INPUT)
-trunk_layers
+# The trunk stage's layers, which its retry from the kept database
+# (route_again.tcl) does not keep
+report_trunk_layers "slice clock nets" 10
 free_shift_paths $::env(SHIFT_DATA_RESETS)
 report_stage "closed, extracted"
 report_check_types -max_slew -max_capacitance -violators -max_count 20

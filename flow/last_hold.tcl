@@ -10,7 +10,7 @@ source $::env(PROJECT_ROOT)/flow/top_view.tcl
 set ::clock_tree_built 1
 hold_view_sdc $::env(ECO_OUTPUT)
 load_extracted $::env(ECO_INPUT)
-trunk_layers
+report_trunk_layers "slice clock nets"
 free_shift_paths $::env(SHIFT_DATA_RESETS)
 report_stage "routed, extracted"
 report_paths

@@ -174,12 +174,48 @@ proc hold_cell {iterm prefix target {setup_floor ""}} {
 # The nets that drive the slices' clock pins run up to 200 um. Their layer
 # was the router's choice in the earlier stages: in run T21 the ring clock
 # net to slices 0 and 1 ran its 108 um segment on M4, where T20's ran on
-# M6, and slice 0's clock arrived 22.8 ps later at FF. From the trunk stage
-# on, clock nets that drive no register (the global router's non-leaf clock
-# nets, these among them) are routed from TRUNK_MIN_LAYER up.
-proc trunk_layers {} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+# M6, and slice 0's clock arrived 22.8 ps later at FF. The router's clock
+# layer range does not reach these nets: routed again with the range
+# M5 to M7 for clock nets alone, they ran on M2 (a first try of run T22).
+# The trunk stage therefore routes them with every layer under
+# TRUNK_MIN_LAYER closed, in a session where they are the only nets
+# without wires, and so the only nets that the global router routes.
+proc trunk_route_layers {} {
+  set_routing_layers -signal $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER) \
                      -clock  $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# The flow's own ranges, as load_extracted sets them
+proc flow_route_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  M4-$::env(MAX_ROUTING_LAYER)
+}
+
+# Wire of each slice clock net by layer; with a limit, an error where a net
+# has more than that many um under TRUNK_MIN_LAYER
+proc report_trunk_layers {title {limit ""}} {
+  set tech  [ord::get_db_tech]
+  set floor [[$tech findLayer $::env(TRUNK_MIN_LAYER)] getRoutingLevel]
+  set low_nets {}
+  puts "\n==== $title"
+  foreach name [slice_clock_nets] {
+    set lengths [wire_by_layer $name]
+    set low 0.0
+    dict for {layer length} $lengths {
+      if {[[$tech findLayer $layer] getRoutingLevel] < $floor} {
+        set low [expr {$low + $length}]
+      }
+    }
+    puts [format "%-32s %s; %.1f um under %s" $name [join [lmap layer [lsort [dict keys $lengths]] {
+      format "%s %.1f um" $layer [dict get $lengths $layer]
+    }] ", "] $low $::env(TRUNK_MIN_LAYER)]
+    if {$limit ne "" && $low > $limit} {
+      lappend low_nets $name
+    }
+  }
+  if {[llength $low_nets]} {
+    error "slice clock nets with more than $limit um under $::env(TRUNK_MIN_LAYER): [join $low_nets]"
+  }
 }
 
 # Nets on the slices' clock pins

@@ -77,11 +77,14 @@ export SETUP_REPEATER_BOUND = 40
 export REPEATER_SPAN        = 100
 export REPEATER_MASTER      = BUFx12f_ASAP7_75t_L
 
-# Least layer of the clock nets that drive no register (the nets on the
-# slices' clock pins among them) from the trunk stage on. In run T21 the
-# ring clock net to slices 0 and 1 ran on M4, where T20's ran on M6, and
-# slice 0's clock arrived 22.8 ps later at FF.
-export TRUNK_MIN_LAYER = M5
+# Least layer of the nets on the slices' clock pins, which the trunk stage
+# routes again. In run T21 the ring clock net to slices 0 and 1 ran on M4,
+# where T20's ran on M6, and slice 0's clock arrived 22.8 ps later at FF;
+# another ring clock net ran 51 um on M2. With M5 or M6 here, the global
+# router put all twelve nets on M6, and the detailed router put 108 um of
+# net6017 back on M4 both times, which the stage's check stops (run T22's
+# tries). From M4 up, all four long nets ran on M4 and none under it.
+export TRUNK_MIN_LAYER = M4
 
 # Extra hold margin of the last hold rounds at registers on paths from an
 # input port: flat timing read those paths 8.7 ps worse than sign-off in

@@ -47,9 +47,10 @@ flow now has three more parts, each at one of these causes:
 
 - The hold, setup and last hold stages time the shift mode's hold on the
   scan links in their functional session (`flow/top_view.tcl`).
-- A trunk stage routes the nets on the slices' clock pins again from M5
+- A trunk stage routes the nets on the slices' clock pins again from M4
   up, ahead of the hold stage's trims (`flow/trunk_route.tcl`,
-  `TRUNK_MIN_LAYER`).
+  `TRUNK_MIN_LAYER`); M5 and M6 were tried and the detailed router put
+  one net back on M4.
 - Two last hold rounds after the setup stage each read the routed and
   extracted result of the stage before and put a hold cell of its own
   before each endpoint under its target, keeping setup margin
@@ -197,7 +198,7 @@ again), `top-setup` (a repeater half way on long wires of paths still
 short of setup, run T20), `top-last` (two last hold rounds after the
 setup stage, with a hold cell of its own before each endpoint under its
 target, run T21), `top-final`, `flow-pictures`, `views`. `top-trunk`
-routes the nets on the slices' clock pins again from M5 up between the
+routes the nets on the slices' clock pins again from M4 up between the
 closing and hold stages (run T21), and the hold, setup and last hold
 stages time the shift mode's hold on the scan links in their functional
 session. The fix, closing, trunk, hold, setup and last hold stages
