@@ -58,6 +58,7 @@ T20   swe_top     signoff run     +13.8        0            +7.0        0       
 S12   swe_slice   signoff run     +19.3        0            +10.7       0         0      54,904    7,267 um2
 E6    swe_slice   signoff run     +14.1        0            +10.7       0         0      54,979    7,275 um2
 T21   swe_top     signoff run     +16.6        0            -16.7       0         0      27,053    3,838 um2
+T22   swe_top     signoff run     +17.0        0            +10.0       0         0      27,121    3,842 um2
 ====  ==========  ==============  ===========  ===========  ==========  ========  =====  ========  ===============
 
 For S1 to T2, hold is before any hold repair, which comes after the clock
@@ -127,7 +128,10 @@ release run R4, ``make signoff`` from a clean checkout of 014a494
 (``runs/r4_release.rst``): S12's netlist is S9's, and S12's and E6's
 recorded figures are S9's and E3's. T21 failed the top's slack item on
 both revisions; its hold is the shift mode's at FF (functional mode -2.0
-ps).
+ps). T22 is T21 again from its closing stage with the trunk stage, the
+hold view of the scan links and the two last hold rounds (flow of
+39df3b7, in a copy of R4's folder, ``runs/t22_trunk_last_hold.rst``); its
+hold is the same in both modes.
 
 2 Records
 =========
@@ -189,6 +193,9 @@ ps).
 * ``r4_release.rst``: the fourth ``make signoff`` from a clean checkout,
   the slice's netlist that differs from S11's, S12 and E6 signed off, and
   T21's two hold misses at FF with their causes.
+* ``t22_trunk_last_hold.rst``: the hold view of the scan links, the trunk
+  stage and its four tries of the least layer, the last hold rounds, and
+  T22's sign-off and own checks.
 
 3 Report excerpts
 =================
@@ -219,7 +226,8 @@ of S11 and E5 (layout of ``42a7940``), and ``swe_top_T20.txt`` and
 ``swe_top_eco_T20.txt`` from T20's runs on both revisions (layout of
 ``85f410b``). ``swe_slice_S12.txt``, ``swe_slice_eco_E6.txt``,
 ``swe_top_T21.txt`` and ``swe_top_eco_T21.txt`` come from the release run
-R4 (layout of ``014a494``).
+R4 (layout of ``014a494``), and ``swe_top_T22.txt`` and
+``swe_top_eco_T22.txt`` from T22's runs (layout of ``39df3b7``).
 
 4 Release runs
 ==============

@@ -56,11 +56,23 @@ flow now has three more parts, each at one of these causes:
   before each endpoint under its target, keeping setup margin
   (`flow/last_hold.tcl`).
 
-These parts were tried on T21's setup stage before they were committed:
-the last hold round's repair, run there without its routing, brought
-hold at FF from -16.6 ps to +10.0 ps on its own view with 82 hold cells,
-and kept setup at +14.9 ps. No layout has yet been built with them from a
-clean checkout.
+The flow of commit `39df3b7` built the top T22 from T21's closing stage,
+in a copy of R4's build folder, on S12's views
+([runs/t22_trunk_last_hold.rst](runs/t22_trunk_last_hold.rst)). Its
+sign-off passes slack in both modes at every corner: setup +17.0 ps at SS,
+hold +10.0 ps at FF in both modes (+16.7 ps at TT, +22.6 ps at SS). With
+R4's rows taken out of `signoff/pending`, the command gave `SIGNOFF PASS
+swe_top: 30 passed` on it; with them, it failed the slack item on those
+rows alone. On the changed revision (T22 merged with E6) the command
+passed every check but the record, whose copy of `runs/signoff.csv` in
+the patched tree held T21's figures from R4's `--record`. The project's
+flat timing and port skew pass on both revisions, and IR split, scan
+shift, four-state, utilization and SLVT on the base; flat hold at FF is
++2.8 ps (+3.2 ps changed), on a crossing from slice 2. T22 is a
+trial of the flow and not the clean run that the sign-off asks for: its
+stages up to the closing stage are R4's, and no `make signoff` from a
+clean checkout has yet run with the new stages. Until one passes, the
+table below stays R4's and R4's misses stay in `signoff/pending`.
 
 The changed revision carries the customer's change order for low-signal
 pixels, applied as an ECO on the routed slice: 75 cells added, none moved
@@ -250,10 +262,20 @@ Open:
   both revisions, and flat timing fails hold at FF on both
   (`signoff/pending`, `runs/r4_release.rst`, section 4). The flow's three
   new parts (the hold view of the scan links, the trunk stage and the last
-  hold rounds) answer the three causes found there, and no `make signoff`
-  from a clean checkout has run with them yet. Margins on T21 besides
-  the misses: hold at TT +5.0 ps, setup at SS +16.6 ps at the top and
-  +12.6 ps in flat timing.
+  hold rounds) answer the three causes found there, and T22 met hold with
+  them (`runs/t22_trunk_last_hold.rst`), but no `make signoff` from a
+  clean checkout has run with them yet. A clean run that passes will fail
+  the slack item on R4's rows in `signoff/pending` until they are removed.
+- Thin margins on T22: flat timing reads +2.8 ps of hold at FF on the
+  crossing from slice 2's `dly_valid` into the delay collector, which the
+  top's own view reads at least 22 ps better; setup at SS is +17.0 ps at
+  the top (from `iq_valid`) and +13.0 ps in flat timing, both into the IQ
+  scheduler's beat counter.
+- The trunk stage's least layer is M4: with M5 or M6 the detailed router
+  put 108 um of one of the twelve nets back on M4, for a cause not found.
+  The stage keeps the slices' clock nets off M2 and M3; which of M4 and M6
+  their long segments take is the global router's (M4 for all four in
+  T22).
 - The flow's stages load SS and FF together, so the SDC's input reference
   is the register nearest the mean at both corners, where sign-off takes
   the one nearest each corner's mean; at T18's hold stage the two lay
