@@ -146,9 +146,15 @@ ps read)::
    fail hold_slack_ns: 0.010014, recorded as -0.017715 (within 0.0178)
    SIGNOFF FAIL swe_top_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
 
-Its slack check passed all 36 items. A second run with the committed
-``runs/signoff.csv``, into a folder of its own, had not ended when this
-record was written.
+Its slack check passed all 36 items. Run again with the committed
+``runs/signoff.csv`` into a folder of its own (``--out
+build/signoff/swe_top_eco_t22``), it passed every check::
+
+   SIGNOFF PASS swe_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``runs/excerpts/swe_top_eco_T22.txt`` comes from that second run, and
+``runs/pictures/t22_swe_top_routed.png`` is T22's routed top, drawn by
+``make flow-pictures`` in its build folder.
 
 T22's figures (``runs/excerpts/swe_top_T22.txt``,
 ``swe_top_eco_T22.txt``), the same on both revisions but for the

@@ -63,9 +63,10 @@ sign-off passes slack in both modes at every corner: setup +17.0 ps at SS,
 hold +10.0 ps at FF in both modes (+16.7 ps at TT, +22.6 ps at SS). With
 R4's rows taken out of `signoff/pending`, the command gave `SIGNOFF PASS
 swe_top: 30 passed` on it; with them, it failed the slack item on those
-rows alone. On the changed revision (T22 merged with E6) the command
-passed every check but the record, whose copy of `runs/signoff.csv` in
-the patched tree held T21's figures from R4's `--record`. The project's
+rows alone. On the changed revision (T22 merged with E6) it gave
+`SIGNOFF PASS swe_top_eco: 30 passed`, once the patched tree's copy of
+`runs/signoff.csv`, which R4's `--record` had left with T21's figures,
+was the committed one again. The project's
 flat timing and port skew pass on both revisions, and IR split, scan
 shift, four-state, utilization and SLVT on the base; flat hold at FF is
 +2.8 ps (+3.2 ps changed), on a crossing from slice 2. T22 is a
